@@ -12,7 +12,7 @@ REPORTS  := $(BUILD)/reports
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 YOSYS    := yosys
 
-export LEVEL FLOW_HOME FLOW_RTL MACRO_LEFS MACRO_GDS
+export LEVEL THREADS FLOW_HOME FLOW_RTL MACRO_LEFS MACRO_GDS
 
 # A failed stage leaves no output behind for the next run to trust.
 .DELETE_ON_ERROR:
@@ -39,7 +39,7 @@ SDC      := $(wildcard constraints/$(LEVEL).*.sdc)
 # Stages
 # ----------------------------------------------------------------------
 .PHONY: synth floorplan place cts route finish eco abstract check_floorplan clean FORCE
-.PHONY: test checks scan_shift reset_x flat_timing floorplan_figures pictures signoff
+.PHONY: test checks scan_shift reset_x flat_timing floorplan_figures layout_figures ir_map tile_m6_drop pictures signoff
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -145,7 +145,7 @@ test:
 	bash tests/run.sh
 
 # Each reads the newest stage database of both levels.
-checks: scan_shift reset_x flat_timing floorplan_figures
+checks: scan_shift reset_x flat_timing floorplan_figures layout_figures ir_map tile_m6_drop
 
 scan_shift:
 	python3 checks/scan_shift.py agg_tile
@@ -160,6 +160,18 @@ flat_timing:
 
 floorplan_figures:
 	openroad -no_init -no_splash -exit checks/floorplan_figures.tcl
+
+layout_figures:
+	LEVEL=agg_tile openroad -no_init -no_splash -exit -threads 2 checks/layout_figures.tcl
+	LEVEL=agg_cluster openroad -no_init -no_splash -exit -threads 2 checks/layout_figures.tcl
+
+# Reads sign-off's IR results, so it follows signoff run at both levels.
+ir_map:
+	python3 checks/ir_map.py agg_tile
+	python3 checks/ir_map.py agg_cluster
+
+tile_m6_drop:
+	python3 checks/tile_m6_drop.py
 
 # ----------------------------------------------------------------------
 # Layout pictures

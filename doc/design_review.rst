@@ -175,7 +175,7 @@ the checks of the reference and cycle models.
      - A cluster outline that is not a multiple of the 90 um bump period puts
        the bumps in a different place over each cluster of the chip.
      - medium
-     - Outline of 270 x 360 um (specification, section 7.1).
+     - Outline of 360 x 360 um (specification, section 7.1).
      - the cluster floorplan run, with the floorplan check
    * - L3
      - Two tiles in their last pass cannot give a writeback stream in global
@@ -219,10 +219,10 @@ the checks of the reference and cycle models.
      - Spill controllers without data registers, a collector skid buffer per
        grant slot instead of per tile, and ``D`` = 2 from area and rate. The
        second synthesis maps the top's own logic to 38,920 cells, under the
-       cluster's ceiling of 45,000 but above the estimate, and the tile is
-       narrowed to 97.2 um so that the spine is 75.6 um wide (specification,
-       sections 3.2 to 3.4, 5.1, 7.2 and 11).
-     - run r03, the first placed cluster run
+       cluster's ceiling of 45,000 but above the estimate. In a 75.2 um
+       spine it did not place (run r09). The cluster is 360 um wide with a
+       132.8 um spine (specification, sections 3.2 to 3.4, 5.1, 7 and 11).
+     - runs r03, r09 and r12
    * - L8
      - The distributor with ``D`` = 2 takes 6.87 edges a cycle on random
        unbalanced beats in ``random_beats``, no better than the 6.9 of a
@@ -239,11 +239,13 @@ the checks of the reference and cycle models.
        at its clock tree, against about 4,900 flops at ``F`` = 8 in the early
        estimate. A 52% routed tile then needs about 9,400 um2 of core, 110 um
        wide at the 88 um row height, which leaves the spine too narrow for the
-       SRAMs and the top logic in a 270 um cluster.
+       SRAMs and the top logic in a 270 um cluster. The 97.2 um tile held 60%
+       and its global route did not converge (runs r07, r08).
      - medium
-     - Open. The tile is 97.2 x 88.02 um and the utilization target stays a
-       listed miss with its figure (specification, section 7.2).
-     - runs r04 and r05, the floorplan figures check
+     - The tile is 113.40 x 88.02 um (52.0% at its clock tree) and the
+       cluster 360 um wide (specification, section 7.2). The routed figure
+       stays on the pending list until a routed tile gives it.
+     - runs r10 and r12, the floorplan figures check
    * - L10
      - ``spl_end`` and ``res_end`` come from an unreset data flop and are
        unknown on the second and third edge of a core reset, so a four-state

@@ -541,7 +541,7 @@ registers and leaves the aggregation running. The SRAMs are not cleared.
 7.1 Outline and placement
 -------------------------
 
-The cluster is 270 x 360 um, three by four periods of the 90 um VDD and VSS
+The cluster is 360 x 360 um, four by four periods of the 90 um VDD and VSS
 bump pattern (bumps at a 45 um pitch), so every cluster of the chip sees the
 bumps in the same place. The tiles stand in
 two columns of four at a row pitch of 90 um, two bump periods. The placement is
@@ -552,16 +552,16 @@ rows is 2.028 um.
 ========== ======== =========== ============================ ===========
 Tiles      Column   x origin    y origins (rows 0 to 3)      Orientation
 ========== ======== =========== ============================ ===========
-0 to 3     left     0.216       0.960, 91.008, 181.056,      MY
+0 to 3     left     0.240       0.960, 91.008, 181.056,      MY
                                 271.104
-4 to 7     right    172.608     0.960, 91.008, 181.056,      R0
+4 to 7     right    246.432     0.960, 91.008, 181.056,      R0
                                 271.104
 ========== ======== =========== ============================ ===========
 
 7.2 Tile outline
 ----------------
 
-The tile outline is 97.20 x 88.02 um, with the core 1.08 um inside the die.
+The tile outline is 113.40 x 88.02 um, with the core 1.08 um inside the die.
 The flop count at ``F`` = 6 was estimated as below before the first synthesis,
 which gave 5,899 flops.
 
@@ -579,17 +579,19 @@ pass-through                    1        136      136
 total                                             6,002
 =============================== ======== ======== ========
 
-The row pitch of 90 um allows a height of 88.02 um. The tile at its clock tree
-(run r05) holds 4,906 um2 of cells, so a 52% tile would need about 9,400 um2 of
-core, 110 um wide at that height. That leaves the spine too narrow for the
-SRAMs and the top level's 39,000 cells in a 270 um cluster. The width of
-97.20 um gives both levels about 55 to 60% utilization, and the 52% target is
-a listed miss (design review, case L9).
+The row pitch of 90 um allows a height of 88.02 um, so the tile grows in
+width only. The 97.20 um tile of run r08 held 4,920 um2 of cells at its clock
+tree (60.3%), and its global route did not converge. A 52% tile needs about
+9,460 um2 of core, 110.2 um wide at that height, and the die is 113.40 um
+wide. The tile holds 4,965 um2 of cells at its clock tree in that outline
+(52.0%, run r10). Two such tiles leave a 132.8 um spine in the 360 um
+cluster, the next multiple of the bump period above 270 um (design review,
+case L9).
 
 7.3 Spine
 ---------
 
-The spine runs between x = 97.416 and 172.608 um and is 75.2 um wide. From
+The spine runs between x = 113.640 and 246.432 um and is 132.8 um wide. From
 west to east it holds the left spill controllers, the left SRAMs (R0, pins
 west), the shared logic, the right SRAMs (MY, pins east) and the right spill
 controllers. Each SRAM stands in its own tile's row, centred on the tile, with
@@ -646,7 +648,7 @@ checked at the fast corner.
 
 The bumps are 45 um apart in a checkerboard. Bump (``i``, ``j``) is centred at
 (22.5 + 45 ``i``, 22.5 + 45 ``j``) um from the cluster's lower-left corner and
-is on VDD where ``i`` + ``j`` is even, which gives 24 VDD and 24 VSS bumps.
+is on VDD where ``i`` + ``j`` is even, which gives 32 VDD and 32 VSS bumps.
 Each bump column carries a VDD and a VSS strap on M9 side by side within the
 bump footprint, and each bump row carries the same pair on M8, so each bump
 lands on a strap of its own net. Further M8 and M9 pairs run halfway between

@@ -49,7 +49,8 @@ set spine_mid [um [expr {([[[dict get $tiles 0] getBBox] xMax] + [[[dict get $ti
 for {set row 3} {$row >= 0} {incr row -1} {
     set left  [dict get $tiles $row]
     set right [dict get $tiles [expr {$row + 4}]]
-    set y [um [[$left getBBox] yCenter]]
+    set box [$left getBBox]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
     insert_buffer -net fabric_clk -buffer_cell $cts(root_buffer) -location [list $spine_mid $y] \
         -load_pins [pin_names [list [$left findITerm fabric_clk] [$right findITerm fabric_clk]]] \
         -buffer_name fabric_row${row}_buf -net_name fabric_row${row}
@@ -58,8 +59,22 @@ for {set row 3} {$row >= 0} {incr row -1} {
 # ----------------------------------------------------------------------
 # Core clock register tree
 # ----------------------------------------------------------------------
-# Only the core clock is built. The fabric trunk above stays as placed.
-clock_tree_synthesis -clk_nets [$core_net getName] \
+# Only the core clock and the nets behind its clock gates are built,
+# since a listed build skips any net left out. The fabric trunk above
+# stays as placed. No non-default rule, as in the tile: each clock
+# gate's tree would get one at its root.
+set clock_nets [list [$core_net getName]]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} { lappend clock_nets [$gated getName] }
+}
+puts "clock nets built: [llength $clock_nets]"
+
+# The row buffers above leave the estimates stale, which stops the
+# tree's own repair (EST-0104).
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $clock_nets -apply_ndr none \
     -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
     -sink_clustering_enable -balance_levels -repair_clock_nets
 set_propagated_clock [all_clocks]
@@ -88,7 +103,8 @@ for {set row 0} {$row < 4} {incr row} {
     foreach tile [list $left $right] {
         [$tile findITerm core_clk] connect $core_net
     }
-    set y [um [[$left getBBox] yCenter]]
+    set box [$left getBBox]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
     insert_buffer -net [$core_net getName] -buffer_cell $cts(root_buffer) -location [list $spine_mid $y] \
         -load_pins [pin_names [list [$left findITerm core_clk] [$right findITerm core_clk]]] \
         -buffer_name core_row${row}_buf -net_name core_row${row}

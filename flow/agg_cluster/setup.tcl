@@ -29,9 +29,10 @@ set synth(macro_lib)   [list $ram_dir/lib/NLDM/fakeram_256x128.lib]
 # ----------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------
-# Both sides are multiples of the 90 um bump period.
-set floorplan(die)          {0 0 270 360}
-set floorplan(core)         {0 0.81 270 359.10}          ;# 1327 rows, holds the 88.02 um tiles
+# Both sides are multiples of the 90 um VDD and VSS bump period. The
+# width holds two 113.4 um tiles and a 132.8 um spine.
+set floorplan(die)          {0 0 360 360}
+set floorplan(core)         {0 0.81 360 359.10}          ;# 1327 rows, holds the 88.02 um tiles
 set floorplan(macro_halo)   {1.0 2.7}                    ;# um, leaves no row in the channels between tile rows
 
 # ----------------------------------------------------------------------
@@ -42,10 +43,10 @@ set scan(chains)       [dict create core_clk {40 41 42 43}]
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
-# The spine's rows hold about 12,800 um2 beside the SRAMs and halos, so
-# its 7,550 um2 of logic fill them near 59%, whatever the core average
-# says. The target leaves room for the timing-driven inflation.
-set place(density)     0.72
+# The spine's rows hold about 33,000 um2 beside the SRAMs and halos, so
+# its 7,000 um2 of logic fill them near 21%, whatever the core average
+# says. The target keeps the logic near its tiles and SRAMs.
+set place(density)     0.62
 
 # ----------------------------------------------------------------------
 # Routing

@@ -13,7 +13,11 @@ foreach gate [get_cells -filter "ref_name =~ ICGx1_*"] {
 
 repair_clock_inverters
 
+# Every clock gate starts a tree of its own, so a root rule would cover
+# about 1,100 nets. The global router then gives them up one at a time
+# (GRT-0273) and reruns its overflow passes after each.
 clock_tree_synthesis \
+    -apply_ndr                    none \
     -root_buf                     $cts(root_buffer) \
     -buf_list                     $cts(buffers) \
     -sink_clustering_enable \

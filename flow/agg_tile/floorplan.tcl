@@ -11,17 +11,19 @@
 #   routed cells = (3,746 + 5,899 x 0.073) x 1.15 = 4,803 um2
 #   52% core     = 4,803 / 0.52                    = 9,236 um2
 #
-# The cluster sets the outline instead. Four tile rows share its 90 um
-# row pitch, which caps the core at 85.86 um (318 rows). Its 270 um die
-# holds two tile columns and a spine, and the spine needs 75.6 um for
-# two SRAM columns with halos and the spine logic near 55%:
+# The cluster's 90 um row pitch caps the core height at 85.86 um (318
+# rows), so the tile grows in width only. The clock-tree stage of the
+# 97.20 um tile measured 4,920 um2 of cells (60.3%), and its global
+# route kept overflowing at every layer adjustment tried, so the width
+# is taken from that measured area:
 #
-#   tile die     = (270 - 75.6) / 2         = 97.20 um
-#   tile core    = 95.04 x 85.86            = 8,160 um2
-#   routed       = 4,803 / 8,160            = 59%
+#   52% core     = 4,920 / 0.52             = 9,462 um2
+#   core width   = 9,462 / 85.86            = 110.2 um
+#   tile die     = 113.40 x 88.02 um           (core 111.24 x 85.86 um)
+#   at the tree  = 4,920 / 9,551            = 51.5%
 #
-# so the tile misses the 52% target by about 7 points. Core and die are
-# 1.08 um apart, and the die is 97.20 x 88.02 um.
+# Core and die are 1.08 um apart. The cluster widens to 360 um, the
+# next multiple of the 90 um bump period, beside two such tiles.
 
 lassign $floorplan(die) die_x0 die_y0 die_x1 die_y1
 

@@ -22,8 +22,8 @@ set synth(period_ps)   943
 # Floorplan
 # ----------------------------------------------------------------------
 # Outline from the first synthesis, see floorplan.tcl.
-set floorplan(die)     {0 0 97.200 88.020}
-set floorplan(core)    {1.080 1.080 96.120 86.940}
+set floorplan(die)     {0 0 113.400 88.020}
+set floorplan(core)    {1.080 1.080 112.320 86.940}
 
 # Strap pairs, VDD then VSS, offsets from the core origin; see pdn.tcl
 set pdn(pitch)         10.8
@@ -39,7 +39,7 @@ set scan(pairs)        {*reset_stage*}
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
-set place(density)     0.68
+set place(density)     0.60
 set place(padding)     1
 
 # ----------------------------------------------------------------------

@@ -10,7 +10,7 @@
 set flow(level)        $::env(LEVEL)                     ;# agg_tile or agg_cluster
 set flow(build)        build/$flow(level)                ;# databases, netlists, views
 set flow(reports)      build/$flow(level)/reports        ;# one report set per stage
-set flow(threads)      4                                 ;# OpenROAD threads
+set flow(threads)      [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set flow(corners)      {SS FF}                           ;# slow first: synthesis and repair
 set flow(vt)           {L R SL}                          ;# Vt flavours in the session
 set flow(dont_use)     {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DFFHQx4* DH* DL* *ASRH* ICG*}
@@ -89,7 +89,9 @@ set cts(min_gain)      3                                 ;# ps of WNS a round mu
 # ----------------------------------------------------------------------
 set route(signal)      M2-M6
 set route(clock)       M4-M6
-set route(adjust)      {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.25}
+# M3 and M5 carry the merge tree's records between the leaf rows, and
+# the tile's global route kept a vertical overflow there at 0.4 and 0.25.
+set route(adjust)      {M2 0.35 M3 0.2 M4 0.2 M5 0.15 M6 0.15}
 set route(hold_margin) 10                                ;# ps
 
 # ----------------------------------------------------------------------
