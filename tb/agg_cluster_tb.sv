@@ -7,9 +7,9 @@
 module agg_cluster_tb;
 
     localparam int TILES       = 8;
-    localparam int MAX_BEATS   = 1024;
+    localparam int MAX_BEATS   = 2048;
     localparam int MAX_BATCHES = 64;
-    localparam int MAX_RECORDS = 4096;
+    localparam int MAX_RECORDS = 8192;
     localparam int MAX_ERRORS  = 10;
     localparam int MAX_CYCLES  = 200000;
     localparam int STALL_LIMIT = 4000;

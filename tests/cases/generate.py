@@ -217,17 +217,23 @@ def run_middle_pass():
     stream.config(0x08, 0x36)
     stream.packed(bound_queues(stream, 80))
     stream.flush(FLAG_RANDOM_READY)
+
+    # Staging full of one leaf's forecast reads, on the leaves of each tile
+    # that the backpressure run does not fill
+    for shift in range(1, model.F):
+        stream.packed(long_leaf_queues(stream, shift))
+        stream.flush(FLAG_RANDOM_READY)
     return stream
 
 
-# One long run per tile in the last pass, on leaf t mod 6 of tile t. Its 72
-# destinations share the lowest key byte of the range, so the forecast keeps
-# choosing that leaf, and the other runs of the group hold one record each
-# above it and end early.
-def long_leaf_queues(stream):
+# One long run per tile in the last pass, on leaf (t + shift) mod 6 of tile t.
+# Its 72 destinations share the lowest key byte of the range, so the forecast
+# keeps choosing that leaf, and the other runs of the group hold one record
+# each above it and end early.
+def long_leaf_queues(stream, shift=0):
     queues = []
     for tile in range(model.TILES):
-        leaf = tile % model.F
+        leaf = (tile + shift) % model.F
         base = TILE_SPAN * tile
         low = stream.random.sample(range(base, base + 256), model.F * 12)
         runs = model.F * model.F if leaf == model.F - 1 else model.F * (leaf + 1) + 1
@@ -312,6 +318,28 @@ def run_corner_beats():
     return stream
 
 
+# Bound t agrees with the largest bound below it above the compare node at
+# (span, low) and is lower in the group beneath it. With rising set, it is
+# also higher inside the node, so the node alone decides the order.
+def compare_bounds(stream, groups, index, rising):
+    while True:
+        bounds = [stream.random.randrange(0x1000, 0x8000)]
+        for tile in range(1, model.TILES):
+            span, low = groups[(index + tile) % len(groups)]
+            size = low & -low
+            limit = max(bounds)
+            field = limit >> low & ((1 << 2 * span) - 1)
+            lower = limit >> (low - size) & ((1 << size) - 1)
+            if lower == 0 or (rising and field == (1 << 2 * span) - 1):
+                break
+            value = limit - (1 << (low - size))
+            if rising:
+                value += 1 << low
+            bounds.append(value)
+        if len(bounds) == model.TILES:
+            return bounds
+
+
 def run_config():
     stream = Stream(16)
 
@@ -338,6 +366,25 @@ def run_config():
         stream.config(0x09, 0xFFFFFFFF)
         stream.balanced(10, combine=stream.random.random() < 0.5)
         stream.flush(FLAG_RANDOM_GAPS | FLAG_RANDOM_READY)
+
+    # Falling and rising bounds aimed at each node of the decoder's bound
+    # compare, with destinations on either side of every bound. Nodes at bit
+    # 0 feed only the equal flag of the whole key, which the compare never reads.
+    groups = [(span, low) for span in (1, 2, 4, 8) for low in range(0, 16, 2 * span) if low]
+    for rising in (True, False):
+        for index in range(len(groups)):
+            bounds = compare_bounds(stream, groups, index, rising)
+            for tile, bound in enumerate(bounds):
+                stream.config(tile, bound)
+            dests = []
+            for tile in range(1, model.TILES):
+                dests += [bounds[tile], bounds[tile] + 1, max(bounds[:tile]), max(bounds[:tile]) + 1]
+            dests = [min(dest, 0xFFFF) for dest in dests]
+            for first in range(0, len(dests), model.SLOTS):
+                chunk = dests[first:first + model.SLOTS]
+                stream.edge([(dest, stream.weight()) for dest in chunk]
+                            + [None] * (model.SLOTS - len(chunk)))
+            stream.flush(FLAG_RANDOM_GAPS)
     return stream
 
 
