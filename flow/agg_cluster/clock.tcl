@@ -71,12 +71,15 @@ foreach inst [$block getInsts] {
 }
 puts "clock nets built: [llength $clock_nets]"
 
+# Names with escaped brackets must reach the tree builder as plain
+# words, not as braced list elements (CTS-0056).
+
 # The row buffers above leave the estimates stale, which stops the
 # tree's own repair (EST-0104).
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $clock_nets -apply_ndr none \
+clock_tree_synthesis -clk_nets [join $clock_nets " "] -apply_ndr none \
     -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
-    -sink_clustering_enable -balance_levels -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -19,23 +19,28 @@ set_routing_layers -signal $route(signal) -clock $route(clock)
 foreach {layer adjustment} $route(adjust) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $flow(reports)/5_route.congestion.rpt
+file delete -force $flow(reports)/5_route.congestion.rpt
+global_route -congestion_report_file $flow(reports)/5_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    > $flow(reports)/5_global_route_before_repair.max.rpt
 
 # ----------------------------------------------------------------------
 # Repair on global route parasitics
 # ----------------------------------------------------------------------
-global_route -start_incremental
+# Repair runs on a full route rather than an incremental one, since the
+# incremental router's edge usage underflowed here (GRT-0228, usage 65534).
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
-repair_timing -setup -setup_margin $cts(setup_margin)
+repair_timing -setup -setup_margin $cts(setup_margin) -max_iterations [expr {$cts(rounds) * $cts(iterations)}]
 repair_timing -hold  -hold_margin  $route(hold_margin)
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -end_incremental
+global_route -congestion_report_file $flow(reports)/5_route.congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_stage 5_global_route
+write_db $flow(build)/5_global_route.odb
 
 # ----------------------------------------------------------------------
 # Detailed route
