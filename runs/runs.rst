@@ -26,12 +26,18 @@ r06    agg_cluster  synthesis 3963d25 -247.5     -97,362.5 n/a         n/a      
 r07    agg_tile     groute    c76db2d not read   not read  not read    stopped  n/a   4,906.3     31,543
 r08    agg_tile     cts       f20374d 2.0        0.0       25.5 / 0.8  n/a      n/a   n/a         31,418
 r09    agg_cluster  place     f20374d -235.8     -19,282.5 12.0/-29.3  1.82e6   n/a   9,979       67,821
+r10    agg_tile     cts       ea2bb2b 0.6        0.0       24.1 / 10.9 n/a      n/a   4,964.5     32,043
+r11    agg_tile     groute    ea2bb2b -257.6     not read  -55.1       13,733   n/a   4,964.5     32,043
+r12    agg_cluster  place     ea2bb2b -7.0       -29.9     8.9 / -27.8 n/a      n/a   9,814.0     68,389
 ====== ============ ========= ======= ========== ========= =========== ======== ===== =========== =========
 
 Run r03 is a synthesis-only count of the top's own logic (tiles as black boxes,
 ASAP7 RVT SS map), and r06 is the flow's synthesis of the cluster with ideal
-clocks. Overflow and DRC are read only from global and detailed routing, which
-only r09 has reached (global route overflow, 149.6% usage, M3 at 267%).
+clocks. Overflow and DRC are read only from global and detailed routing. Run
+r09's global route overflowed (149.6% usage, M3 at 267%). Run r11 is a global
+route of r10's database alone with the clock nets' rules taken off, read
+before any repair. Run r12 is the cluster on its 360 um outline with the
+tile's views from r10, placed within 5% of the period.
 
 2. Records
 ==========
@@ -46,5 +52,6 @@ r03      r03-top-area.rst                   shared beat buffer, lean spill contr
 r04, r05 r04-tile-f6.rst                    tile outline 102.60 x 88.02 um, utilization
 r06      r06-cluster-synthesis.rst          distributor retire logic to be retimed
 r07      r07-tile-global-route.rst          no detailed routing until global route converges
-r08, r09 this table                         spine at 78% after repair buffers; needs more room
+r08, r09 r08-cluster-first-placement.rst    tile 113.4 um wide, cluster 360 um wide
+r10, r11 r10-tile-wide.rst                  clock trees without root rules, lower adjustments
 ======== ================================== ==============================================

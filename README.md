@@ -11,36 +11,38 @@ records on a 256-bit writeback port. The design is hardened at two levels:
 `agg_tile`, placed eight times, and the top level `agg_cluster`, which holds the
 tiles, eight `fakeram_256x128` macros and the shared logic.
 
-![Cluster floorplan: tiles in two columns, SRAMs in the spine](runs/pictures/agg_cluster_floorplan.png)
+![Placed cluster: tiles in two columns, SRAMs and shared logic in the spine](runs/pictures/agg_cluster_place_r12.png)
 
-The picture is the cluster floorplan of commit f20374d, drawn by `make pictures`
-(flow/lib/picture.tcl); the placed cluster replaces it once placement closes.
+The picture is the placed cluster of run r12 (commit ea2bb2b), drawn by
+`make pictures` (flow/lib/picture.tcl) and reduced by flow/lib/shrink_png.py.
+The distributor fills the south half of the spine centre, and each spill
+controller sits between its tile and its SRAM.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and both levels'
-constraints are in place, and the tile has been taken through its clock tree.
-The cluster has been synthesized and floorplanned, but its global placement
-has not converged with the top's 39,000 cells in the 75.6 um spine, and the
-tile's first global route was stopped without converging (run r07). Routing,
-GDS and the full sign-off runs are the next work; signoff/pending lists every
-open item with its figure.
+The design is **not signed off**. Both levels are placed at full size within
+5% of the period at the slow corner: the tile at -3.1 ps (the placement
+stage of run r10) and the cluster at -7.0 ps (run r12). The tile is 113.40 x 88.02 um
+and the cluster 360 x 360 um, after the 97.2 um tile and the 270 um cluster
+failed to route (runs r07 to r09). Routing, GDS and the full sign-off runs are
+the next work; signoff/pending lists every open item with its figure.
 
 The targets against the measured results are listed below. Each figure names
 the run that made it (runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS | 943 ps | tile at its clock tree: WNS +4.2 ps (r05) | r05 |
-| Fabric clock | 833 ps | met in the tile (r05) | r05 |
+| Core clock, SS | 943 ps | tile placed -3.1 ps, at its tree +0.6 ps (r10); cluster placed -7.0 ps (r12) | r10, r12 |
+| Fabric clock | 833 ps | met in the tile (r10) | r10 |
 | Setup / hold uncertainty | 28 / 8 ps | applied in every flow and sign-off SDC | |
 | Cluster throughput | 16 edges a cycle | 16.000 in the steady window (bench `peak`) | bench |
-| Tile utilization, routed | 52% | 57.7% at the clock tree, not routed (open) | r05 |
-| Placed instances | about 215,000 | tile 31,543 at its tree; cluster not placed (open) | r05 |
+| Tile utilization, routed | 52% | 52.0% at the clock tree, not yet routed | r10 |
+| Placed instances | about 215,000 | tile 32,043 at its tree, cluster 68,389 placed, about 324,700 in all (open) | r10, r12 |
 | Top-level cells (synthesis) | at most 45,000 | 38,920 mapped (r03) | r03 |
-| SLVT share | at most 32% | tile 5.2% at its tree | r05 |
+| SLVT share | at most 32% | tile 3.6% at its tree, cluster 5.1% placed | r10, r12 |
+| Line and branch coverage | 90% | 100% and 100% at both levels (signoff coverage) | bench |
 | Static IR drop, per rail | 2.4% at simulated power (0.4% tile, 2.0% cluster) | not run (open) | |
-| Port budgets | edge 425, writeback 470, fabric 330 ps | in the cluster SDC, not timed placed (open) | |
+| Port budgets | edge 425, writeback 470, fabric 330 ps | in the cluster SDC, timed only in flow placement (open) | |
 
 ## Build and test
 
@@ -54,7 +56,7 @@ document check.
 |---|---|
 | `make test` | the landing checks: reference model tests, document check, bench and mutants at both levels, the tile through global placement, the floorplan check and early sign-off at both levels; ends with a pass/fail count |
 | `make place LEVEL=agg_tile` | one stage of the flow (`synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `abstract`, `eco`) for one level |
-| `make checks` | the project's own checks: scan shift, reset X, flat timing, floorplan figures |
+| `make checks` | the project's own checks: scan shift, reset X, flat timing, floorplan and layout figures, IR map, tile M6 drop estimate |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level and `make checks` |
 
 ## Repository
