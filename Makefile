@@ -38,13 +38,14 @@ SDC      := $(wildcard constraints/$(LEVEL).*.sdc)
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
-.PHONY: synth floorplan place cts route finish eco abstract check_floorplan clean FORCE
+.PHONY: synth floorplan place cts groute route finish eco abstract check_floorplan clean FORCE
 .PHONY: test checks scan_shift reset_x flat_timing floorplan_figures layout_figures ir_map tile_m6_drop pictures signoff
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place:     $(BUILD)/3_place.odb
 cts:       $(BUILD)/4_cts.odb
+groute:    $(BUILD)/5_global_route.odb
 route:     $(BUILD)/5_route.odb
 finish:    $(BUILD)/6_finish.odb
 eco:       $(BUILD)/7_eco.odb
@@ -97,7 +98,12 @@ $(STAMPS)/cts.hash: flow/stages/cts.tcl flow/$(LEVEL)/clock.tcl $(SETUP) $(SDC) 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.hash
 	$(call run,4_cts,$(OPENROAD) flow/stages/cts.tcl)
 
-$(STAMPS)/route.hash: flow/stages/route.tcl $(SETUP) $(SDC) $(VIEWS) $(BUILD)/4_cts.odb FORCE
+$(STAMPS)/groute.hash: flow/stages/groute.tcl $(SETUP) $(SDC) $(VIEWS) $(BUILD)/4_cts.odb FORCE
+	$(stamp)
+$(BUILD)/5_global_route.odb: $(STAMPS)/groute.hash
+	$(call run,5_global_route,$(OPENROAD) flow/stages/groute.tcl)
+
+$(STAMPS)/route.hash: flow/stages/route.tcl $(SETUP) $(SDC) $(BUILD)/5_global_route.odb FORCE
 	$(stamp)
 $(BUILD)/5_route.odb: $(STAMPS)/route.hash
 	$(call run,5_route,$(OPENROAD) flow/stages/route.tcl)
@@ -109,7 +115,7 @@ $(BUILD)/6_finish.odb: $(STAMPS)/finish.hash
 	$(call run,6_finish,$(OPENROAD) flow/stages/finish.tcl)
 	$(call run,6_gds,$(PYTHON_EXE) flow/lib/stream.py)
 
-$(STAMPS)/eco.hash: flow/stages/eco.tcl flow/$(LEVEL)/eco.tcl $(SETUP) $(SDC) $(VIEWS) $(BUILD)/6_finish.odb \
+$(STAMPS)/eco.hash: flow/stages/eco.tcl $(wildcard flow/$(LEVEL)/eco.tcl) $(SETUP) $(SDC) $(VIEWS) $(BUILD)/6_finish.odb \
 		$(wildcard $(SPEF_DIR)/*.spef) FORCE
 	$(stamp)
 $(BUILD)/7_eco.odb: $(STAMPS)/eco.hash
@@ -177,7 +183,7 @@ tile_m6_drop:
 # Layout pictures
 # ----------------------------------------------------------------------
 # One PNG for every stage database that exists, at both levels
-PICTURE_STAGES := 2_floorplan 3_place 4_cts 5_route 6_finish 7_eco
+PICTURE_STAGES := 2_floorplan 3_place 4_cts 5_global_route 5_route 6_finish 7_eco
 
 pictures:
 	@count=0; \

@@ -54,4 +54,5 @@ r06      r06-cluster-synthesis.rst          distributor retire logic to be retim
 r07      r07-tile-global-route.rst          no detailed routing until global route converges
 r08, r09 r08-cluster-first-placement.rst    tile 113.4 um wide, cluster 360 um wide
 r10, r11 r10-tile-wide.rst                  clock trees without root rules, lower adjustments
+r12      r12-cluster-360.rst                cluster within 5% of the period on 360 um
 ======== ================================== ==============================================

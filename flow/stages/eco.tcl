@@ -26,7 +26,69 @@ foreach corner $flow(corners) {
     }
 }
 
-source flow/$flow(level)/eco.tcl
+# ----------------------------------------------------------------------
+# Sign-off parasitics
+# ----------------------------------------------------------------------
+foreach corner $flow(corners) {
+    read_spef -corner $corner $::env(SPEF_DIR)/$corner.spef
+}
+report_wns
+report_tns
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+remove_fillers
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $cts(setup_margin)
+repair_timing -hold  -hold_margin  $route(hold_margin)
+if {[file exists flow/$flow(level)/eco.tcl]} {
+    source flow/$flow(level)/eco.tcl
+}
+
+# Unchanged cells stay LOCKED through legalization, so only new and
+# resized cells move.
+set held {}
+set held_names [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+        dict set held_names $name 1
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins were added, resized or moved lose their old wires, so
+# the router does not keep wiring to pins that are gone.
+foreach inst [$block getInsts] {
+    if {[dict exists $held_names [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+}
+global_route -end_incremental
+
+# ----------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------
+detailed_route -output_drc $flow(reports)/7_eco.drc.rpt
+filler_placement $finish(fill)
+global_connect
 
 # ----------------------------------------------------------------------
 # Result

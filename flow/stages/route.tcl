@@ -1,5 +1,5 @@
 # ======================================================================
-# route.tcl           Global route, repair, detailed route
+# route.tcl           Detailed route
 # ======================================================================
 
 source flow/lib/settings.tcl
@@ -7,50 +7,17 @@ source flow/$::env(LEVEL)/setup.tcl
 source flow/lib/platform.tcl
 source flow/lib/report.tcl
 
-open_stage $flow(build)/4_cts.odb
+open_stage $flow(build)/5_global_route.odb
 set ::clock_tree_built 1
 read_flow_sdc
-set_dont_use [dont_use_cells]
-
-# ----------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------
 set_routing_layers -signal $route(signal) -clock $route(clock)
-foreach {layer adjustment} $route(adjust) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-file delete -force $flow(reports)/5_route.congestion.rpt
-global_route -congestion_report_file $flow(reports)/5_route.congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
-    > $flow(reports)/5_global_route_before_repair.max.rpt
-
-# ----------------------------------------------------------------------
-# Repair on global route parasitics
-# ----------------------------------------------------------------------
-# Repair runs on a full route rather than an incremental one, since the
-# incremental router's edge usage underflowed here (GRT-0228, usage 65534).
-repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
-repair_timing -setup -setup_margin $cts(setup_margin) -max_iterations [expr {$cts(rounds) * $cts(iterations)}]
-repair_timing -hold  -hold_margin  $route(hold_margin)
-detailed_placement
-check_placement -verbose
-global_connect
-global_route -congestion_report_file $flow(reports)/5_route.congestion.rpt -verbose
-
-estimate_parasitics -global_routing
-report_stage 5_global_route
-write_db $flow(build)/5_global_route.odb
 
 # ----------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------
-lassign [split $route(signal) -] bottom top
 detailed_route \
-    -bottom_routing_layer $bottom \
-    -top_routing_layer    $top \
-    -output_drc           $flow(reports)/5_route.drc.rpt \
-    -droute_end_iter      64 \
-    -verbose              1
+    -output_drc      $flow(reports)/5_route.drc.rpt \
+    -droute_end_iter 64 \
+    -verbose         1
 
 write_db $flow(build)/5_route.odb
