@@ -104,21 +104,49 @@ if {![file exists $latency_file]} {
 set tile_insertion [string trim [read [open $latency_file]]]
 set tile_target    [expr {$register_latency - $tile_insertion}]
 
-# One buffer a row at the spine centre, from the root net ahead of the tree.
+# Buffers of the ungated register tree, with their output arrival. The
+# gated trees' nets are named after their gates, not after core_clk.
+set tree_taps {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {![string match *core_clk* [$net getName]]} continue
+    set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    lassign [$inst getLocation] x y
+    lappend tree_taps [list $net $arrival [um $x] [um $y]]
+}
+
+# Each row's two tile pins hang on one buffer at the spine centre, fed
+# from the nearest tree net that arrives early enough for it.
+set tap_delay 40.0
 for {set row 0} {$row < 4} {incr row} {
     set left  [dict get $tiles $row]
     set right [dict get $tiles [expr {$row + 4}]]
-    foreach tile [list $left $right] {
-        [$tile findITerm core_clk] connect $core_net
-    }
-    estimate_parasitics -placement
     set box [$left getBBox]
     set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-    insert_buffer -net [$core_net getName] -buffer_cell $cts(root_buffer) -location [list $spine_mid $y] \
+
+    set source $core_net
+    set best_distance 1e30
+    foreach tap $tree_taps {
+        lassign $tap net arrival tap_x tap_y
+        if {$arrival > $tile_target - $tap_delay} continue
+        set distance [expr {abs($tap_x - $spine_mid) + abs($tap_y - $y)}]
+        if {$distance < $best_distance} {
+            set source $net
+            set best_distance $distance
+        }
+    }
+    puts [format "tile row %d  tap on %s, %.1f um from the row centre" $row [$source getName] $best_distance]
+
+    foreach tile [list $left $right] {
+        [$tile findITerm core_clk] connect $source
+    }
+    estimate_parasitics -placement
+    insert_buffer -net [$source getName] -buffer_cell $cts(root_buffer) -location [list $spine_mid $y] \
         -load_pins [pin_names [list [$left findITerm core_clk] [$right findITerm core_clk]]] \
         -buffer_name core_row${row}_buf -net_name core_row${row}
+    estimate_parasitics -placement
 }
-estimate_parasitics -placement
 
 # Delay buffers ahead of a row tap until its pins reach the target.
 set delay_cell BUFx2_ASAP7_75t_L
@@ -138,11 +166,13 @@ for {set row 0} {$row < 4} {incr row} {
 # ----------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ----------------------------------------------------------------------
-# Each SRAM joins the leaf net whose driver is nearest its clock pin.
+# Each SRAM joins the ungated leaf net whose driver is nearest its
+# clock pin.
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} continue
     set net [[$inst findITerm Y] getNet]
+    if {![string match *core_clk* [$net getName]]} continue
     foreach sink [$net getITerms] {
         if {[[$sink getMTerm] getName] eq "CLK"} {
             lappend leaves [list $inst $net]

@@ -49,6 +49,12 @@ gds += [path for path in os.environ.get("MACRO_GDS", "").split() if path]
 for path in gds:
     layout.read(path, merge)
 
+# The cell libraries bring every cell they hold, so cells that the
+# design does not place are removed before the check.
+for cell in layout.top_cells():
+    if cell.name != level:
+        cell.prune_cell()
+
 # Every placed master must have drawn shapes, fakeram aside.
 top = layout.top_cells()
 empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and not cell.name.startswith("fakeram")]

@@ -87,7 +87,15 @@ global_route -end_incremental
 # Routing and fill
 # ----------------------------------------------------------------------
 detailed_route -output_drc $flow(reports)/7_eco.drc.rpt
-filler_placement $finish(fill)
+# The filler placer fills each gap with cells of its neighbours' Vt and stops
+# without them (DPL-0050), so fill comes in every Vt of the session.
+set fill_cells {}
+foreach cell $finish(fill) {
+    foreach vt $flow(vt) {
+        lappend fill_cells [regsub {_L$} $cell "_$vt"]
+    }
+}
+filler_placement $fill_cells
 global_connect
 
 # ----------------------------------------------------------------------

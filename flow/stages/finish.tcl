@@ -14,7 +14,15 @@ read_sdc $design(sdc)
 # ----------------------------------------------------------------------
 # Fill and supplies
 # ----------------------------------------------------------------------
-filler_placement $finish(fill)
+# The filler placer fills each gap with cells of its neighbours' Vt and stops
+# without them (DPL-0050), so fill comes in every Vt of the session.
+set fill_cells {}
+foreach cell $finish(fill) {
+    foreach vt $flow(vt) {
+        lappend fill_cells [regsub {_L$} $cell "_$vt"]
+    }
+}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
@@ -30,7 +38,6 @@ write_verilog -include_pwr_gnd -remove_cells {FILLER* DECAP*} $flow(build)/6_fin
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform(dir)/rcx_patterns.rules
-foreach corner $flow(corners) {
-    write_spef -scene $corner $flow(build)/6_final_$corner.spef
-}
+# One extraction model serves both corners, so one SPEF is written.
+write_spef $flow(build)/6_final.spef
 report_stage 6_finish
