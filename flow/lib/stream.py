@@ -3,7 +3,6 @@
 # ======================================================================
 
 import os
-import re
 import sys
 
 import klayout.db as db
@@ -13,14 +12,14 @@ build = f"build/{level}"
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 # ----------------------------------------------------------------------
-# Layer map from the platform's technology file
+# Technology: layer map and database unit of the platform
 # ----------------------------------------------------------------------
-with open(os.path.join(platform, "KLayout", "asap7.lyt")) as handle:
-    technology = handle.read()
-entries = re.search(r"<lefdef>.*?layer_map\((.*?)\)</layer-map>", technology, re.S).group(1)
-layer_map = db.LayerMap()
-for index, entry in enumerate(re.findall(r"'([^']+)'", entries)):
-    layer_map.map(entry, index)
+# The platform's layer map and its 0.25 nm database unit come from its
+# KLayout technology. Its LEF paths count from the DEF's folder, so they
+# are replaced by absolute ones.
+technology = db.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
 
 # ----------------------------------------------------------------------
 # DEF with cell and macro LEFs
@@ -29,14 +28,12 @@ lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lefs += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")]
 lefs += [path for path in os.environ.get("MACRO_LEFS", "").split() if path]
 
-options = db.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = [os.path.abspath(path) for path in lefs]
-config.layer_map = layer_map
-config.create_other_layers = False
 config.read_lef_with_def = False
 
 layout = db.Layout()
+layout.dbu = technology.dbu
 layout.read(f"{build}/6_finish.def", options)
 
 # ----------------------------------------------------------------------
@@ -61,5 +58,7 @@ empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and not cel
 if len(top) != 1 or empty:
     sys.exit(f"stream: {len(top)} top cells, empty cells {empty[:10]}")
 
-layout.write(f"{build}/6_final.gds")
-print(f"stream: {build}/6_final.gds, top {top[0].name}")
+# GDS_OUT writes elsewhere, for a trial beside the finished stream.
+target = os.environ.get("GDS_OUT", f"{build}/6_final.gds")
+layout.write(target)
+print(f"stream: {target}, top {top[0].name}")
