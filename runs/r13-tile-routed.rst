@@ -52,4 +52,31 @@ sign-off's parasitics, which was not run in this session. Which of the
 2,404 endpoints of the global-route hold repair lie on scan paths was not
 read.
 
-The sign-off run on this database is recorded in the run table.
+4. Sign-off
+===========
+
+``signoff run signoff/agg_tile.toml -j 8`` on this database took 31
+minutes and ended SIGNOFF FAIL, with 21 checks passed (bench, coverage,
+mutants, gatesim, equiv, rtl, crossings, clocks, routing, power among
+them).
+
+.. code-block:: text
+
+   OPEN  slack   fail setup/func/SS: -0.10303 ns, g_leaf[2].u_leaf.head[111] to
+                 u_merge_tree.g_node[1].u_node.g_lane[2].left_lane[10]; 924 of 11999 endpoints miss
+                 fail hold/func/FF: -0.019489 ns, ... to g_leaf[5].u_leaf.second_element[106]/SI; 263 miss
+   FAIL  electrical  fail slew/func/SS: 223 pins over; worst ...tail[110]/SI 0.4144 ns (at most 0.32)
+   FAIL  ir      fail drop/VDD: 0.98357 % (at most 0.4), 6.88 mV at input4685 (20.925, 86.67)
+                 fail drop/VSS: 0.96357 % (at most 0.4), 6.75 mV at _38654_ (31.86, 86.4)
+   FAIL  lvs     fail gds/cells: 168460 cells differ between the GDS and the database
+   FAIL  record  runs/signoff.csv has no row for agg_tile
+
+The flow's own report after extraction read +73.5 ps, but sign-off's
+extraction gives -103.0 ps. The flow's figure is not used, and which
+parasitics its finish report times with was not checked. The worst drop sits
+in the top rows, about 6 um above the last M6 strap pair, so the strap
+pitch of 10.8 um (set for routing demand) is too coarse for the 0.4% share.
+The GDS was streamed with the layer map read as layer indices at a 1 nm
+unit. The stream now uses the platform's KLayout technology, and the DRC
+of this run was stopped because it read the faulty GDS. Neither LVS nor
+DRC has passed on the new stream at the time of this record.

@@ -29,7 +29,7 @@ r09    agg_cluster  place     f20374d -235.8     -19,282.5 12.0/-29.3  1.82e6   
 r10    agg_tile     cts       ea2bb2b 0.6        0.0       24.1 / 10.9 n/a      n/a   4,964.5     32,043
 r11    agg_tile     groute    ea2bb2b -257.6     not read  -55.1       13,733   n/a   4,964.5     32,043
 r12    agg_cluster  place     ea2bb2b -7.0       -29.9     8.9 / -27.8 n/a      n/a   9,814.0     68,389
-r13    agg_tile     finish    ae16fe8 73.5       0.0       -17.6/-17.2 0        0     5,256.3     35,664
+r13    agg_tile     signoff   ae16fe8 -103.0     -24,300   -19.5 FF    0        0     5,256.3     35,664
 ====== ============ ========= ======= ========== ========= =========== ======== ===== =========== =========
 
 Run r03 is a synthesis-only count of the top's own logic (tiles as black boxes,

@@ -22,26 +22,33 @@ controller sits between its tile and its SRAM.
 
 The design is **not signed off**. Both levels are placed at full size within
 5% of the period at the slow corner: the tile at -3.1 ps (the placement
-stage of run r10) and the cluster at -7.0 ps (run r12). The tile is 113.40 x 88.02 um
-and the cluster 360 x 360 um, after the 97.2 um tile and the 270 um cluster
-failed to route (runs r07 to r09). Routing, GDS and the full sign-off runs are
-the next work; signoff/pending lists every open item with its figure.
+stage of run r10) and the cluster at -7.0 ps (run r12). The tile is
+113.40 x 88.02 um and the cluster 360 x 360 um, after the 97.2 um tile and
+the 270 um cluster failed to route (runs r07 to r09).
+
+The tile is routed with no routing violation and streamed to GDS (run r13),
+and its first full sign-off run is SIGNOFF FAIL: setup -103.0 ps at SS and
+hold -19.5 ps at FF after extraction, 223 slew misses on scan-in pins,
+static IR drop 0.98% against its 0.4% share, and LVS on a GDS streamed with
+the wrong layer map (since fixed, not yet rerun). The cluster's clock tree,
+routing and sign-off are open. signoff/pending lists every open item with
+its figure.
 
 The targets against the measured results are listed below. Each figure names
 the run that made it (runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS | 943 ps | tile placed -3.1 ps, at its tree +0.6 ps (r10); cluster placed -7.0 ps (r12) | r10, r12 |
-| Fabric clock | 833 ps | met in the tile (r10) | r10 |
+| Core clock, SS | 943 ps | tile routed and extracted -103.0 ps in sign-off (r13); cluster placed -7.0 ps (r12) | r13, r12 |
+| Fabric clock | 833 ps | routed tile +21.8 ps at SS in sign-off | r13 |
 | Setup / hold uncertainty | 28 / 8 ps | applied in every flow and sign-off SDC | |
 | Cluster throughput | 16 edges a cycle | 16.000 in the steady window (bench `peak`) | bench |
-| Tile utilization, routed | 52% | 52.0% at the clock tree, not yet routed | r10 |
-| Placed instances | about 215,000 | tile 32,043 at its tree, cluster 68,389 placed, about 324,700 in all (open) | r10, r12 |
+| Tile utilization, routed | 52% | 55.0% (open) | r13 |
+| Placed instances | about 215,000 | tile 35,664 routed, cluster 68,389 placed, about 353,700 in all (open) | r13, r12 |
 | Top-level cells (synthesis) | at most 45,000 | 38,920 mapped (r03) | r03 |
-| SLVT share | at most 32% | tile 3.6% at its tree, cluster 5.1% placed | r10, r12 |
+| SLVT share | at most 32% | tile 4.3% routed, cluster 5.1% placed | r13, r12 |
 | Line and branch coverage | 90% | 100% and 100% at both levels (signoff coverage) | bench |
-| Static IR drop, per rail | 2.4% at simulated power (0.4% tile, 2.0% cluster) | not run (open) | |
+| Static IR drop, per rail | 2.4% at simulated power (0.4% tile, 2.0% cluster) | tile 0.98% (open); cluster not run | r13 |
 | Port budgets | edge 425, writeback 470, fabric 330 ps | in the cluster SDC, timed only in flow placement (open) | |
 
 ## Build and test
