@@ -78,5 +78,7 @@ in the top rows, about 6 um above the last M6 strap pair, so the strap
 pitch of 10.8 um (set for routing demand) is too coarse for the 0.4% share.
 The GDS was streamed with the layer map read as layer indices at a 1 nm
 unit. The stream now uses the platform's KLayout technology, and the DRC
-of this run was stopped because it read the faulty GDS. Neither LVS nor
-DRC has passed on the new stream at the time of this record.
+of this run was stopped because it read the faulty GDS. On the new stream
+``signoff run signoff/agg_tile.toml --only lvs`` passes its GDS items
+(metal and vias traced to the cells' pins, since the kit has no LVS deck).
+DRC on the new stream had not ended at the time of this record.

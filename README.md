@@ -29,8 +29,10 @@ the 270 um cluster failed to route (runs r07 to r09).
 The tile is routed with no routing violation and streamed to GDS (run r13),
 and its first full sign-off run is SIGNOFF FAIL: setup -103.0 ps at SS and
 hold -19.5 ps at FF after extraction, 223 slew misses on scan-in pins,
-static IR drop 0.98% against its 0.4% share, and LVS on a GDS streamed with
-the wrong layer map (since fixed, not yet rerun). The cluster's clock tree,
+and static IR drop 0.98% against its 0.4% share. Its first GDS was streamed
+with the wrong layer map; on the fixed stream LVS passes (the kit has no LVS
+deck, so sign-off traces metal and vias to the cells' pins) and DRC is being
+rerun. The cluster's clock tree,
 routing and sign-off are open. signoff/pending lists every open item with
 its figure.
 
