@@ -81,4 +81,6 @@ unit. The stream now uses the platform's KLayout technology, and the DRC
 of this run was stopped because it read the faulty GDS. On the new stream
 ``signoff run signoff/agg_tile.toml --only lvs`` passes its GDS items
 (metal and vias traced to the cells' pins, since the kit has no LVS deck).
-DRC on the new stream had not ended at the time of this record.
+``signoff run signoff/agg_tile.toml --only drc`` on the new stream passes
+too, on the 36 of 108 windows that it draws, with 12,718 markers in 13
+rules that stock blocks also break, which sign-off does not judge.

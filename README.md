@@ -31,8 +31,8 @@ and its first full sign-off run is SIGNOFF FAIL: setup -103.0 ps at SS and
 hold -19.5 ps at FF after extraction, 223 slew misses on scan-in pins,
 and static IR drop 0.98% against its 0.4% share. Its first GDS was streamed
 with the wrong layer map; on the fixed stream LVS passes (the kit has no LVS
-deck, so sign-off traces metal and vias to the cells' pins) and DRC is being
-rerun. The cluster's clock tree,
+deck, so sign-off traces metal and vias to the cells' pins) and so does DRC
+(36 of the die's 108 windows, as sign-off draws them). The cluster's clock tree,
 routing and sign-off are open. signoff/pending lists every open item with
 its figure.
 
