@@ -30,6 +30,7 @@ r10    agg_tile     cts       ea2bb2b 0.6        0.0       24.1 / 10.9 n/a      
 r11    agg_tile     groute    ea2bb2b -257.6     not read  -55.1       13,733   n/a   4,964.5     32,043
 r12    agg_cluster  place     ea2bb2b -7.0       -29.9     8.9 / -27.8 n/a      n/a   9,814.0     68,389
 r13    agg_tile     signoff   ae16fe8 -103.0     -24,300   -19.5 FF    0        0     5,256.3     35,664
+r14    agg_cluster  place     ae16fe8 -10.2      -31.7     8.6 / -44.5 n/a      n/a   9,791.1     68,312
 ====== ============ ========= ======= ========== ========= =========== ======== ===== =========== =========
 
 Run r03 is a synthesis-only count of the top's own logic (tiles as black boxes,
@@ -38,7 +39,10 @@ clocks. Overflow and DRC are read only from global and detailed routing. Run
 r09's global route overflowed (149.6% usage, M3 at 267%). Run r11 is a global
 route of r10's database alone with the clock nets' rules taken off, read
 before any repair. Run r12 is the cluster on its 360 um outline with the
-tile's views from r10, placed within 5% of the period.
+tile's views from r10, placed within 5% of the period. Run r14 places it
+again on the views of the routed tile of r13 (``make place LEVEL=agg_cluster``
+after ``make abstract LEVEL=agg_tile``). Its hold paths at FF were not read
+one by one.
 
 2. Records
 ==========
