@@ -39,7 +39,7 @@ SDC      := $(wildcard constraints/$(LEVEL).*.sdc)
 # Stages
 # ----------------------------------------------------------------------
 .PHONY: synth floorplan place cts groute route finish eco abstract check_floorplan clean FORCE
-.PHONY: test checks scan_shift reset_x flat_timing floorplan_figures layout_figures ir_map tile_m6_drop pictures signoff
+.PHONY: test checks scan_shift reset_x flat_timing clock_trees floorplan_figures layout_figures ir_map tile_m6_drop pictures signoff
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -48,14 +48,13 @@ cts:       $(BUILD)/4_cts.odb
 groute:    $(BUILD)/5_global_route.odb
 route:     $(BUILD)/5_route.odb
 finish:    $(BUILD)/6_finish.odb
-eco:       $(BUILD)/7_eco.odb
+eco:       $(BUILD)/5_eco.odb
 abstract:  $(BUILD)/$(LEVEL).lef
 
 # Views come from the final database, or from an earlier stage so that
 # the level above can start (ABSTRACT_FROM=4_cts).
 ABSTRACT_FROM ?= 6_finish
-SPEF_DIR      ?= build/signoff/$(LEVEL)/parasitics
-export ABSTRACT_FROM SPEF_DIR
+export ABSTRACT_FROM
 
 # A stage reruns when the hash of its inputs changes, not their dates,
 # so a fresh checkout beside a kept build/ reruns nothing.
@@ -108,20 +107,21 @@ $(STAMPS)/route.hash: flow/stages/route.tcl $(SETUP) $(SDC) $(BUILD)/5_global_ro
 $(BUILD)/5_route.odb: $(STAMPS)/route.hash
 	$(call run,5_route,$(OPENROAD) flow/stages/route.tcl)
 
-$(STAMPS)/finish.hash: flow/stages/finish.tcl flow/lib/stream.py $(SETUP) $(SDC) $(VIEWS) $(MACRO_GDS) \
+$(STAMPS)/eco.hash: flow/stages/eco.tcl $(wildcard flow/$(LEVEL)/eco.tcl) $(SETUP) $(SDC) $(VIEWS) \
 		$(BUILD)/5_route.odb FORCE
+	$(stamp)
+$(BUILD)/5_eco.odb: $(STAMPS)/eco.hash
+	$(call run,5_eco,$(OPENROAD) flow/stages/eco.tcl)
+
+$(STAMPS)/finish.hash: flow/stages/finish.tcl flow/lib/stream.py $(SETUP) $(SDC) $(VIEWS) $(MACRO_GDS) \
+		$(BUILD)/5_eco.odb FORCE
 	$(stamp)
 $(BUILD)/6_finish.odb: $(STAMPS)/finish.hash
 	$(call run,6_finish,$(OPENROAD) flow/stages/finish.tcl)
 	$(call run,6_gds,$(PYTHON_EXE) flow/lib/stream.py)
 
-$(STAMPS)/eco.hash: flow/stages/eco.tcl $(wildcard flow/$(LEVEL)/eco.tcl) $(SETUP) $(SDC) $(VIEWS) $(BUILD)/6_finish.odb \
-		$(wildcard $(SPEF_DIR)/*.spef) FORCE
-	$(stamp)
-$(BUILD)/7_eco.odb: $(STAMPS)/eco.hash
-	$(call run,7_eco,$(OPENROAD) flow/stages/eco.tcl)
-
-$(STAMPS)/abstract.hash: flow/lib/abstract.tcl $(SETUP) $(SDC) $(BUILD)/$(ABSTRACT_FROM).odb FORCE
+$(STAMPS)/abstract.hash: flow/lib/abstract.tcl $(SETUP) $(SDC) $(BUILD)/$(ABSTRACT_FROM).odb \
+		$(wildcard $(BUILD)/6_final.spef) FORCE
 	$(stamp)
 $(BUILD)/$(LEVEL).lef: $(STAMPS)/abstract.hash
 	$(call run,8_abstract_SS,env CORNER=SS $(OPENROAD) flow/lib/abstract.tcl)
@@ -151,7 +151,7 @@ test:
 	bash tests/run.sh
 
 # Each reads the newest stage database of both levels.
-checks: scan_shift reset_x flat_timing floorplan_figures layout_figures ir_map tile_m6_drop
+checks: scan_shift reset_x flat_timing clock_trees floorplan_figures layout_figures ir_map tile_m6_drop
 
 scan_shift:
 	python3 checks/scan_shift.py agg_tile
@@ -163,6 +163,11 @@ reset_x:
 
 flat_timing:
 	sta -no_init -no_splash -exit checks/flat_timing.tcl
+
+# Per corner: the final database with its SPEF, else the tree stage
+clock_trees:
+	LEVEL=agg_tile openroad -no_init -no_splash -exit -threads 2 checks/clock_trees.tcl
+	LEVEL=agg_cluster openroad -no_init -no_splash -exit -threads 2 checks/clock_trees.tcl
 
 floorplan_figures:
 	openroad -no_init -no_splash -exit checks/floorplan_figures.tcl
@@ -183,7 +188,7 @@ tile_m6_drop:
 # Layout pictures
 # ----------------------------------------------------------------------
 # One PNG for every stage database that exists, at both levels
-PICTURE_STAGES := 2_floorplan 3_place 4_cts 5_global_route 5_route 6_finish 7_eco
+PICTURE_STAGES := 2_floorplan 3_place 4_cts 5_global_route 5_route 5_eco 6_finish
 
 pictures:
 	@count=0; \

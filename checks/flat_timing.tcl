@@ -8,7 +8,7 @@ set root    [file dirname [file dirname $script]]
 set work    $root/build/checks/flat_timing
 set corners {SS FF}
 set modes   {func shift}
-set stages  {7_eco 6_final 6_finish 5_route 4_cts 3_place}
+set stages  {6_final 6_finish 5_eco 5_route 4_cts 3_place}
 set tiles   8
 set timeout 3600
 

@@ -10,7 +10,7 @@ set slvt_limit          0.32
 set channel_limit       10.0
 set pitch_target        90.0
 set tiles               8
-set stages              {7_eco 6_finish 5_route 4_cts 3_place}
+set stages              {6_finish 5_eco 5_route 4_cts 3_place}
 set failures            0
 
 # Tile origins snap to the 0.192 um grid of the M4 and M6 tracks, so the

@@ -29,139 +29,294 @@ set tiles [macros_of agg_tile]
 set rams  [macros_of fakeram_256x128]
 
 # ----------------------------------------------------------------------
+# Clock gate copies
+# ----------------------------------------------------------------------
+# Some cluster registers sit behind one gate of up to 436 flops, and a
+# gate's clock pin is due as much earlier than its flops as its own tree
+# is deep: the enables into those gates missed by up to 187 ps (run
+# r15). Each such gate is copied, as the tile's registers are built in
+# groups, so that each copy drives a group of nearby flops. A copy has
+# the same inputs, so the logic is unchanged.
+proc split_groups {items size} {
+    if {[llength $items] <= $size} { return [list $items] }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                   [split_groups [lrange $sorted $half end] $size]]
+}
+
+set gate_group 32
+set copies 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+    }
+    set groups [split_groups $sinks $gate_group]
+    if {[llength $groups] < 2} continue
+    set first [lindex $groups 0]
+    $gate setLocation [expr {round([tcl::mathop::+ {*}[lmap item $first {lindex $item 1}]] / double([llength $first]))}] \
+        [expr {round([tcl::mathop::+ {*}[lmap item $first {lindex $item 2}]] / double([llength $first]))}]
+    foreach group [lrange $groups 1 end] {
+        incr copies
+        set name "[$gate getName]_copy$copies"
+        set copy [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach iterm [$gate getITerms] {
+            set mterm [[$iterm getMTerm] getName]
+            if {$mterm eq "GCLK" || [$iterm getNet] eq "NULL"} continue
+            if {[[$iterm getNet] getSigType] in {POWER GROUND}} continue
+            [$copy findITerm $mterm] connect [$iterm getNet]
+        }
+        set net [odb::dbNet_create $block "[$gated getName]_copy$copies"]
+        [$copy findITerm GCLK] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach item $group {
+            lassign $item iterm x y
+            $iterm disconnect
+            $iterm connect $net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $copy setLocation [expr {round($sum_x / double([llength $group]))}] [expr {round($sum_y / double([llength $group]))}]
+        $copy setPlacementStatus PLACED
+    }
+}
+puts "clock gate copies: $copies"
+
+# ----------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------
+# As in the tile: a gate drives its cluster of flops directly, so each
+# gate is upsized rather than followed by a buffer level that the
+# enable's check would lose.
+set gate_cell ICGx4_ASAP7_75t_L
+foreach gate [get_cells -filter "ref_name =~ ICGx1_*"] {
+    replace_cell $gate $gate_cell
+}
+repair_clock_inverters
+
+# ----------------------------------------------------------------------
 # Macro clock pins off the tree
 # ----------------------------------------------------------------------
 # The tree builder puts SRAMs and tiles on one macro tree and clocks the
-# SRAMs well before the spine flops. Their pins leave the net for the
-# build and are fed afterwards.
+# SRAMs well before the spine flops. The tiles' pins need an arrival set
+# by the tile's own insertion delay. All of them leave their nets for
+# the build and are fed afterwards; the fabric clock then has no sink
+# and gets no tree.
 dict for {index ram} $rams {
     [$ram findITerm clk] disconnect
 }
 dict for {index tile} $tiles {
     [$tile findITerm core_clk] disconnect
-}
-
-# ----------------------------------------------------------------------
-# Fabric clock trunk
-# ----------------------------------------------------------------------
-# One buffer a row at the spine centre feeds the row's two tile pins.
-set spine_mid [um [expr {([[[dict get $tiles 0] getBBox] xMax] + [[[dict get $tiles 4] getBBox] xMin]) / 2}]]
-for {set row 3} {$row >= 0} {incr row -1} {
-    set left  [dict get $tiles $row]
-    set right [dict get $tiles [expr {$row + 4}]]
-    set box [$left getBBox]
-    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-    insert_buffer -net fabric_clk -buffer_cell $cts(root_buffer) -location [list $spine_mid $y] \
-        -load_pins [pin_names [list [$left findITerm fabric_clk] [$right findITerm fabric_clk]]] \
-        -buffer_name fabric_row${row}_buf -net_name fabric_row${row}
+    [$tile findITerm fabric_clk] disconnect
 }
 
 # ----------------------------------------------------------------------
 # Core clock register tree
 # ----------------------------------------------------------------------
-# Only the core clock and the nets behind its clock gates are built,
-# since a listed build skips any net left out. The fabric trunk above
-# stays as placed. No non-default rule, as in the tile: each clock
-# gate's tree would get one at its root.
-set clock_nets [list [$core_net getName]]
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL"} { lappend clock_nets [$gated getName] }
-}
-puts "clock nets built: [llength $clock_nets]"
-
-# Names with escaped brackets must reach the tree builder as plain
-# words, not as braced list elements (CTS-0056).
-
-# The row buffers above leave the estimates stale, which stops the
-# tree's own repair (EST-0104).
-estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [join $clock_nets " "] -apply_ndr none \
-    -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
-    -sink_clustering_enable
+# The whole tree, gated branches included, is left to the tree builder,
+# which balances the gated branches against the free ones. No
+# non-default rule, as in the tile: each clock gate's tree would get one
+# at its root.
+clock_tree_synthesis \
+    -apply_ndr                    none \
+    -root_buf                     $cts(root_buffer) \
+    -buf_list                     $cts(buffers) \
+    -sink_clustering_enable \
+    -sink_clustering_size         30 \
+    -sink_clustering_max_diameter 40 \
+    -repair_clock_nets
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
-# The tree builder's own long-wire repair stops on stale estimates here
-# (EST-0104), so it runs once they are refreshed.
-estimate_parasitics -placement
-repair_clock_nets
-estimate_parasitics -placement
+# The register tree's own top, ahead of any pin added below
+proc input_iterms {net} {
+    set inputs {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} { lappend inputs $iterm }
+    }
+    return $inputs
+}
+set tree_roots [input_iterms $core_net]
+puts "register tree roots: [pin_names $tree_roots]"
 
 source /opt/signoff/sdc.tcl
-set register_latency [mean_clock_arrival core_clk [lindex $flow(corners) 0]]
 
 # ----------------------------------------------------------------------
-# Tile clock taps
+# Leaf balancing
 # ----------------------------------------------------------------------
-# A tile's flops sit behind its own tree, so its clock pin is fed that
-# much earlier than the spine flops. The insertion delay is the tile
-# run's own mean register latency at the slow corner.
+# The tree builder balances the gated trees against the free one only
+# coarsely: after it the registers spread from 435 to 538 ps at SS, the
+# free collector and distributor flops earliest (run r15). Each leaf net
+# whose registers arrive early on average gets delay buffers ahead of
+# its driver, in two passes.
+proc leaf_arrivals {corner} {
+    lassign [::clock_arrival::measure core_clk] name pins means
+    set leaves {}
+    set all {}
+    dict for {pin corners} $pins {
+        if {![dict exists $corners $corner]} continue
+        set time [sta::time_sta_ui [dict get $corners $corner]]
+        lappend all $time
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        set net [$iterm getNet]
+        dict lappend leaves [$net getName] $time
+    }
+    set median [lindex [lsort -real $all] [expr {[llength $all] / 2}]]
+    return [list $median $leaves]
+}
+
+proc leaf_driver_input {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} continue
+        foreach input [[$iterm getInst] getITerms] {
+            if {[$input getIoType] eq "INPUT" && [[$input getMTerm] getName] in {A CLK}} { return $input }
+        }
+    }
+    return ""
+}
+
+set slow [lindex $flow(corners) 0]
+set leaf_step 18.0
+set leaf_delays 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+    lassign [leaf_arrivals $slow] median leaves
+    dict for {name times} $leaves {
+        set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+        if {$mean >= $median - 15.0} continue
+        set steps [expr {min(6, int(round(($median - $mean) / $leaf_step)))}]
+        set input [leaf_driver_input [$block findNet $name]]
+        if {$input eq ""} continue
+        for {set step 0} {$step < $steps} {incr step} {
+            incr leaf_delays
+            insert_buffer -net [[$input getNet] getName] -buffer_cell BUFx2_ASAP7_75t_L \
+                -load_pins [pin_names [list $input]] \
+                -buffer_name leaf_delay$leaf_delays -net_name leaf_delay$leaf_delays
+        }
+    }
+    estimate_parasitics -placement
+    puts [format "leaf balancing pass %d: median %.1f ps, %d delay buffers so far" $pass $median $leaf_delays]
+}
+
+# ----------------------------------------------------------------------
+# Tile clock trunks
+# ----------------------------------------------------------------------
+# Each clock reaches the tile pins over its own trunk from its port: a
+# buffer at the port, one at the spine centre, one between each pair of
+# rows, and one a row at the spine centre, level with the tile pins. All
+# eight pins sit behind the same number of buffers on like wires.
+set spine_mid [um [expr {([[[dict get $tiles 0] getBBox] xMax] + [[[dict get $tiles 4] getBBox] xMin]) / 2}]]
+set die_box   [$block getDieArea]
+set die_mid   [um [expr {([$die_box yMin] + [$die_box yMax]) / 2}]]
+
+proc row_pins {tiles row mterm} {
+    set left  [dict get $tiles $row]
+    set right [dict get $tiles [expr {$row + 4}]]
+    return [list [$left findITerm $mterm] [$right findITerm $mterm]]
+}
+
+proc build_trunk {net mterm prefix port_y buffer} {
+    global tiles spine_mid die_mid
+    set all {}
+    for {set row 0} {$row < 4} {incr row} {
+        foreach iterm [row_pins $tiles $row $mterm] {
+            $iterm connect $net
+            lappend all $iterm
+        }
+    }
+    estimate_parasitics -placement
+    insert_buffer -net [$net getName] -buffer_cell $buffer -location [list $spine_mid $port_y] \
+        -load_pins [pin_names $all] -buffer_name ${prefix}_port_buf -net_name ${prefix}_port
+    insert_buffer -net ${prefix}_port -buffer_cell $buffer -location [list $spine_mid $die_mid] \
+        -load_pins [pin_names $all] -buffer_name ${prefix}_mid_buf -net_name ${prefix}_mid
+    foreach half {south north} rows {{0 1} {2 3}} {
+        set pins {}
+        set ys {}
+        foreach row $rows {
+            set pins [concat $pins [row_pins $tiles $row $mterm]]
+            lassign [[lindex [row_pins $tiles $row $mterm] 0] getAvgXY] found x y
+            lappend ys [um $y]
+        }
+        set y [expr {([lindex $ys 0] + [lindex $ys 1]) / 2}]
+        insert_buffer -net ${prefix}_mid -buffer_cell $buffer -location [list $spine_mid $y] \
+            -load_pins [pin_names $pins] -buffer_name ${prefix}_${half}_buf -net_name ${prefix}_${half}
+        foreach row $rows y_row $ys {
+            insert_buffer -net ${prefix}_${half} -buffer_cell $buffer -location [list $spine_mid $y_row] \
+                -load_pins [pin_names [row_pins $tiles $row $mterm]] \
+                -buffer_name ${prefix}_row${row}_buf -net_name ${prefix}_row${row}
+        }
+    }
+    estimate_parasitics -placement
+}
+
+set die_top [um [$die_box yMax]]
+# The fabric clock has no register in the cluster, so its port budgets
+# count from the clock port and its trunk's latency is all spent inside
+# them: its trunk is built of SLVT buffers. The core trunk is padded to
+# the register tree below anyway.
+build_trunk $core_net   core_clk   core_trunk   2.0 $cts(root_buffer)
+build_trunk $fabric_net fabric_clk fabric_trunk [expr {$die_top - 2.0}] BUFx12f_ASAP7_75t_SL
+
+proc tile_pin_arrivals {mterm} {
+    global tiles
+    set arrivals {}
+    dict for {index tile} $tiles {
+        lappend arrivals [get_property [get_pins [$tile getName]/$mterm] arrival_max_rise]
+    }
+    return $arrivals
+}
+
+# ----------------------------------------------------------------------
+# Register tree against the tile pins
+# ----------------------------------------------------------------------
+# A tile's flops sit behind its own tree, so its clock pin is due that
+# much earlier than the spine flops: the spine's mean register latency
+# should equal the tile pins' arrival plus the tile's insertion delay
+# (the tile run's own mean register latency at the slow corner). The
+# trunk is short, so the register tree's top gets delay buffers until it
+# is late enough; if the register tree is the later one, the trunk gets
+# them instead.
 set latency_file build/agg_tile/reports/core_clk_latency_ps
 if {![file exists $latency_file]} {
     error "clock.tcl: $latency_file is missing; run the tile's clock tree stage first"
 }
 set tile_insertion [string trim [read [open $latency_file]]]
-set tile_target    [expr {$register_latency - $tile_insertion}]
-
-# Buffers of the ungated register tree, with their output arrival. The
-# gated trees' nets are named after their gates, not after core_clk.
-set tree_taps {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {![string match *core_clk* [$net getName]]} continue
-    set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-    lassign [$inst getLocation] x y
-    lappend tree_taps [list $net $arrival [um $x] [um $y]]
-}
-
-# Each row's two tile pins hang on one buffer at the spine centre, fed
-# from the nearest tree net that arrives early enough for it.
-set tap_delay 40.0
-for {set row 0} {$row < 4} {incr row} {
-    set left  [dict get $tiles $row]
-    set right [dict get $tiles [expr {$row + 4}]]
-    set box [$left getBBox]
-    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-
-    set source $core_net
-    set best_distance 1e30
-    foreach tap $tree_taps {
-        lassign $tap net arrival tap_x tap_y
-        if {$arrival > $tile_target - $tap_delay} continue
-        set distance [expr {abs($tap_x - $spine_mid) + abs($tap_y - $y)}]
-        if {$distance < $best_distance} {
-            set source $net
-            set best_distance $distance
-        }
-    }
-    puts [format "tile row %d  tap on %s, %.1f um from the row centre" $row [$source getName] $best_distance]
-
-    foreach tile [list $left $right] {
-        [$tile findITerm core_clk] connect $source
+set slow [lindex $flow(corners) 0]
+set delay_cell BUFx4_ASAP7_75t_L
+for {set step 0} {$step < 16} {incr step} {
+    set register_latency [mean_clock_arrival core_clk $slow]
+    set pin_arrival [tcl::mathfunc::max {*}[tile_pin_arrivals core_clk]]
+    set gap [expr {$register_latency - $pin_arrival - $tile_insertion}]
+    puts [format "register latency %6.1f ps  tile pins %6.1f ps  tile insertion %6.1f ps  gap %6.1f ps" \
+        $register_latency $pin_arrival $tile_insertion $gap]
+    if {abs($gap) <= 8.0} break
+    # One step too far either way is no reason to pad the other side.
+    if {$step > 0 && ($gap < 0) != ($last_gap < 0)} break
+    set last_gap $gap
+    if {$gap < 0} {
+        set feed [[lindex $tree_roots 0] getNet]
+        insert_buffer -net [$feed getName] -buffer_cell $delay_cell -load_pins [pin_names $tree_roots] \
+            -buffer_name core_tree_delay$step -net_name core_tree_delay$step
+    } else {
+        insert_buffer -net core_trunk_port -buffer_cell $delay_cell \
+            -load_pins [pin_names [input_iterms [$block findNet core_trunk_port]]] \
+            -buffer_name core_trunk_delay$step -net_name core_trunk_delay$step
     }
     estimate_parasitics -placement
-    insert_buffer -net [$source getName] -buffer_cell $cts(root_buffer) -location [list $spine_mid $y] \
-        -load_pins [pin_names [list [$left findITerm core_clk] [$right findITerm core_clk]]] \
-        -buffer_name core_row${row}_buf -net_name core_row${row}
-    estimate_parasitics -placement
 }
-
-# Delay buffers ahead of a row tap until its pins reach the target.
-set delay_cell BUFx2_ASAP7_75t_L
-for {set row 0} {$row < 4} {incr row} {
-    set pin "[[dict get $tiles $row] getName]/core_clk"
-    for {set step 0} {$step < 8} {incr step} {
-        set arrival [get_property [get_pins $pin] arrival_max_rise]
-        if {$arrival >= $tile_target - 10} break
-        set tap [[[$block findInst core_row${row}_buf] findITerm A] getNet]
-        insert_buffer -net [$tap getName] -buffer_cell $delay_cell \
-            -buffer_name core_row${row}_delay$step -net_name core_row${row}_delay$step
-        estimate_parasitics -placement
-    }
-    puts [format "tile row %d  clock pin %6.1f ps  target %6.1f ps" $row $arrival $tile_target]
-}
+puts [format "tile core_clk pins  %s ps" [lmap a [tile_pin_arrivals core_clk] {format %.1f $a}]]
+puts [format "tile fabric_clk pins  %s ps" [lmap a [tile_pin_arrivals fabric_clk] {format %.1f $a}]]
 
 # ----------------------------------------------------------------------
 # SRAM clock pins on the register tree

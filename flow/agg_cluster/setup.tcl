@@ -47,6 +47,7 @@ set scan(chains)       [dict create core_clk {40 41 42 43}]
 # its 7,000 um2 of logic fill them near 21%, whatever the core average
 # says. The target keeps the logic near its tiles and SRAMs.
 set place(density)     0.62
+set place(max_fanout)  24                           ;# see read_flow_sdc
 
 # ----------------------------------------------------------------------
 # Routing

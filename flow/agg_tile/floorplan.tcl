@@ -40,7 +40,7 @@ proc free_tracks {layer from to} {
     if {[info exists ::pdn($layer)]} {
         set strap [dict get $::pdn($layer) width]
         set pair  [expr {2 * $strap + [dict get $::pdn($layer) spacing]}]
-        for {set s [expr {$core_origin + [dict get $::pdn($layer) offset]}]} {$s < $to} {set s [expr {$s + $::pdn(pitch)}]} {
+        for {set s [expr {$core_origin + [dict get $::pdn($layer) offset]}]} {$s < $to} {set s [expr {$s + [dict get $::pdn($layer) pitch]}]} {
             lappend straps [list [expr {$s - 0.2}] [expr {$s + $pair + 0.2}]]
         }
     }

@@ -25,10 +25,11 @@ set synth(period_ps)   943
 set floorplan(die)     {0 0 113.400 88.020}
 set floorplan(core)    {1.080 1.080 112.320 86.940}
 
-# Strap pairs, VDD then VSS, offsets from the core origin; see pdn.tcl
-set pdn(pitch)         10.8
-set pdn(M5)            {width 0.120 spacing 0.072 offset 4.050}
-set pdn(M6)            {width 0.288 spacing 0.096 offset 4.860}
+# Strap pairs, VDD then VSS, offsets from the core origin; see pdn.tcl.
+# The M6 pairs span the core from 0.6 um above its bottom edge to 0.6 um
+# below its top edge, 16 pairs in all.
+set pdn(M5)            {width 0.120 spacing 0.072 offset 1.350 pitch 5.4}
+set pdn(M6)            {width 0.288 spacing 0.096 offset 0.600 pitch 5.6}
 
 # ----------------------------------------------------------------------
 # Scan

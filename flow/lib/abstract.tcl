@@ -20,10 +20,14 @@ set ::abstract_view    1
 set ::clock_tree_built 1
 read_sdc $design(sdc)
 
-# Parasitics are extracted from a routed database and estimated before.
+# A routed database is timed on the finish stage's SPEF (extraction
+# alone annotates nothing, so views written after it alone had no wire
+# parasitics), an earlier one on placement estimates.
 if {$source eq "6_finish"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform(dir)/rcx_patterns.rules
+    if {![file exists $flow(build)/6_final.spef]} {
+        error "abstract.tcl: $flow(build)/6_final.spef is missing"
+    }
+    read_spef $flow(build)/6_final.spef
 } else {
     estimate_parasitics -placement
 }

@@ -86,6 +86,12 @@ proc read_flow_sdc {} {
     unset_case_analysis [get_ports $::scan(enable)]
     set_max_delay 5000 -ignore_clock_latency -from [get_ports $::scan(enable)]
     set_false_path -hold -from [get_ports $::scan(enable)]
+    # A fanout bound makes the repair build a tree for high-fanout nets.
+    # Without it the cluster's scan enable, on 8,500 flops, became one
+    # chain of 70 slew buffers, 4.4 ns long (run r15).
+    if {[info exists ::place(max_fanout)]} {
+        set_max_fanout $::place(max_fanout) [current_design]
+    }
 }
 
 proc dont_use_cells {} {

@@ -46,9 +46,9 @@ set floorplan(site)    asap7sc7p5t
 set floorplan(tap)     TAPCELL_ASAP7_75t_L
 set floorplan(tap_distance) 25                           ;# um, per the kit's rule of 30
 set floorplan(macro_halo)   {2 2}                        ;# um, rows kept from macros
-set pdn(pitch)         5.4                               ;# um, strap pairs, VDD then VSS
-set pdn(M5)            {width 0.120 spacing 0.072 offset 0.300}
-set pdn(M6)            {width 0.288 spacing 0.096 offset 0.513}
+# Strap pairs, VDD then VSS: um, offsets from the core origin
+set pdn(M5)            {width 0.120 spacing 0.072 offset 0.300 pitch 5.4}
+set pdn(M6)            {width 0.288 spacing 0.096 offset 0.513 pitch 5.4}
 
 # ----------------------------------------------------------------------
 # Scan

@@ -7,7 +7,7 @@ source flow/$::env(LEVEL)/setup.tcl
 source flow/lib/platform.tcl
 source flow/lib/report.tcl
 
-open_stage $flow(build)/5_route.odb
+open_stage $flow(build)/5_eco.odb
 set ::clock_tree_built 1
 read_sdc $design(sdc)
 
@@ -38,6 +38,11 @@ write_verilog -include_pwr_gnd -remove_cells {FILLER* DECAP*} $flow(build)/6_fin
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform(dir)/rcx_patterns.rules
-# One extraction model serves both corners, so one SPEF is written.
+# One extraction model serves both corners, so one SPEF is written. The
+# report times on it: extraction alone annotates nothing, and the first
+# routed tile's report (run r13) timed without wire parasitics.
 write_spef $flow(build)/6_final.spef
+foreach corner $flow(corners) {
+    read_spef -corner $corner $flow(build)/6_final.spef
+}
 report_stage 6_finish

@@ -30,14 +30,22 @@ report_checks -path_delay max -format full_clock_expanded -fields {slew cap fano
 # ----------------------------------------------------------------------
 # Repair runs on a full route rather than an incremental one, since the
 # incremental router's edge usage underflowed here (GRT-0228, usage 65534).
-repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
-repair_timing -setup -setup_margin $cts(setup_margin) -max_iterations [expr {$cts(rounds) * $cts(iterations)}]
-repair_timing -hold  -hold_margin  $route(hold_margin)
-detailed_placement
-check_placement -verbose
-global_connect
-global_route -congestion_report_file $flow(reports)/5_route.congestion.rpt -verbose
+# The hold buffers and their legalization move cells, and the next route
+# lengthens some nets: the first routed tile went from +0.8 ps after
+# setup repair to -99.8 ps on the second route (run r13), so repair and
+# route run twice.
+foreach round {1 2} {
+    repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+    repair_timing -setup -setup_margin $cts(setup_margin) -max_iterations [expr {$cts(rounds) * $cts(iterations)}]
+    repair_timing -hold  -hold_margin  $route(hold_margin)
+    detailed_placement
+    check_placement -verbose
+    global_connect
 
-estimate_parasitics -global_routing
+    global_route -congestion_report_file $flow(reports)/5_route.congestion.rpt -verbose
+    estimate_parasitics -global_routing
+    report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+        > $flow(reports)/5_global_route_round$round.max.rpt
+}
 report_stage 5_global_route
 write_db $flow(build)/5_global_route.odb
