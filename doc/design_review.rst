@@ -11,7 +11,7 @@ Oriel-AGG design review
 
 The design was reviewed against its requirements before design work, for
 ordinary operation, limits, errors, mode changes and budgets (cases O, R and
-B). Cases L1 to L11 came up in later changes to the architecture and are kept
+B). Cases L1 to L12 came up in later changes to the architecture and are kept
 in the same form. Each finding is listed below with its failing case, its
 severity, the fix in the Oriel-AGG design specification and the run that
 covers it. Bench runs carry the testbench's run names, and model checks are
@@ -262,6 +262,17 @@ the checks of the reference and cycle models.
      - medium
      - The refill input register captures every cycle without a gate.
      - the tile's clock tree run
+   * - L12
+     - The cluster has no fabric register, so its fabric port budgets count
+       from the clock pin. The fabric inputs run from their pins straight to
+       the north tiles' pins, which the fabric trunk reaches 168 ps late at
+       FF, and the minimum input delay of 0 ps then misses hold by 187 ps.
+       No row lies between those pins for a delay cell.
+     - high
+     - None yet. A fix needs either a register or delay cells at the
+       cluster's north edge, or a tile input window that counts the trunk's
+       latency.
+     - the cluster clock tree run (r15)
 
 2. Findings by run
 ==================
@@ -284,6 +295,7 @@ Run                                        Findings
 the cluster IR run                         B1
 the placed and routed tile runs            B2, B3, L9, L11
 the first placed cluster run               B3, L7
+the cluster clock tree run                 L12
 flat timing of the routed cluster          B4
 the cluster floorplan run                  L2
 the reset X check                          L10

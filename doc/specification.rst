@@ -627,21 +627,32 @@ crosses the SRAMs on M5 to M7, and the channels between tiles are at most
 8. Clocking
 ===========
 
-``core_clk`` enters the spine's south edge. A trunk rises along the spine
-centre line to the middle of the cluster and splits into a north branch for
-rows 2 and 3 and a south branch for rows 0 and 1. In each row it feeds both
-tile clock pins, both SRAMs and the spine flops of that row. The tile's flops
-sit behind the tile's own tree, so the tile clock pins are fed earlier than
-the spine flops by the tile's insertion delay, read from the tile's timing
-view. Spine flops that talk to a tile then see little skew. The SRAM clock
-pins stay off the macro tree and join the register tree once it is built.
-Flat timing across both levels confirms the boundary at every corner.
+``core_clk`` enters the spine's south edge. The tree builder builds the
+register tree from that pin, the gated branches included. A clock gate with
+more than 32 flops is copied, each copy driving a group of nearby flops, so
+that a gate's clock pin is not much earlier than its flops. Leaf nets whose
+flops arrive more than 15 ps before the median get delay buffers ahead of
+their driver. The SRAM clock pins are left off the tree while it is built and
+then join the nearest free leaf net.
 
-``fabric_clk`` enters the spine's north edge and runs down the spine to each
-tile's fabric clock pin. The fabric tree is balanced over the four rows. The
-pass-through and the fabric clock both run north to south, so any residual
-skew favours setup and costs hold margin on the tile-to-tile paths, which are
-checked at the fast corner.
+The tile clock pins have a trunk of their own. A buffer at the pin feeds one
+at the spine centre, which splits into a north branch for rows 2 and 3 and a
+south branch for rows 0 and 1, and one buffer a row at the spine centre feeds
+that row's two tile pins. The tile's flops sit behind its own tree, so the top
+of the register tree gets delay buffers until the mean register latency at SS
+equals the tile pins' arrival plus the tile's insertion delay (its mean
+register latency at SS, within 8 ps). Spine flops that talk to a tile then see
+little skew. Flat timing across both levels confirms the boundary at every
+corner.
+
+``fabric_clk`` enters the spine's north edge and reaches the eight fabric
+clock pins over a trunk of the same shape, built of SLVT buffers, so the
+pins arrive within a few picoseconds of each other. The cluster has no fabric
+register, so the fabric port budgets count from the clock pin, and the
+trunk's latency (about 210 ps at SS) lies inside them. The fabric inputs go
+straight from their pins to the north tiles' pins, where no row stands for a
+delay cell, so their hold check at FF is short by about the trunk's latency
+at FF. That is listed in the design review (case L12).
 
 9. Power grid and IR drop
 =========================
@@ -658,8 +669,10 @@ flow sets it from the extraction rules.
 M7 straps join the M8 grid to the tile M6 pins and to the spine's M6 straps, at
 most 10 um apart over the tiles. The tile's M6 drop between two taps is counted
 at neither level, so the taps keep it small and the IR report gives an estimate
-of it. The tile grid has M1 and M2 rails and M5 and M6 straps, with its pins on
-the M6 straps. The SRAMs join the spine grid through a macro grid on M4 and M5.
+of it. The tile grid has M1 and M2 rails and M5 and M6 strap pairs, with its pins
+on the M6 straps. The M5 pairs are 5.4 um apart. The M6 pairs are 5.6 um
+apart, from 0.6 um inside the core's bottom edge to 0.6 um inside its top edge,
+so that no row is fed from one side only. The SRAMs join the spine grid through a macro grid on M4 and M5.
 
 The limit of 3% per rail at 1.25 times the peak power is 2.4% at the simulated
 power. The split between the levels is listed below.
@@ -692,7 +705,9 @@ Ports         Clock period     Outside       Inside after 28 ps uncertainty
 ``fbus_*``    833 ps           330 ps        475 ps
 ============= ================ ============= =====================================
 
-Every cluster port is registered next to its pin. The tile's own constraints
+The scan ports carry nothing in ``func`` and get no outside budget there,
+since the shift mode times them at 10 ns with 2 ns outside. Every cluster port
+is registered next to its pin. The tile's own constraints
 give each core port 60% of the period outside the tile (566 ps), which leaves
 349 ps after uncertainty for the flop next to the pin. Flat timing across both
 levels holds the split.

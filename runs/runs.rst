@@ -31,6 +31,9 @@ r11    agg_tile     groute    ea2bb2b -257.6     not read  -55.1       13,733   
 r12    agg_cluster  place     ea2bb2b -7.0       -29.9     8.9 / -27.8 n/a      n/a   9,814.0     68,389
 r13    agg_tile     signoff   ae16fe8 -103.0     -24,300   -19.5 FF    0        0     5,256.3     35,664
 r14    agg_cluster  place     ae16fe8 -10.2      -31.7     8.6 / -44.5 n/a      n/a   9,791.1     68,312
+r15    agg_cluster  cts       ae6ce3e -51.1      -515.2    -241.8/-186 n/a      n/a   not read    82,112
+r16    agg_tile     eco       ae6ce3e 0.0        0.0       not read    n/a      7.8e5 not read    not read
+r17    agg_tile     signoff   ae6ce3e -68.4      -2,735    7.7 / -18.0 0        0     5,498.5     37,371
 ====== ============ ========= ======= ========== ========= =========== ======== ===== =========== =========
 
 Run r03 is a synthesis-only count of the top's own logic (tiles as black boxes,
@@ -42,7 +45,11 @@ before any repair. Run r12 is the cluster on its 360 um outline with the
 tile's views from r10, placed within 5% of the period. Run r14 places it
 again on the views of the routed tile of r13 (``make place LEVEL=agg_cluster``
 after ``make abstract LEVEL=agg_tile``). Its hold paths at FF were not read
-one by one.
+one by one. Run r15 is the last of three clock tree trials of the cluster in
+a scratch folder, on a placement with r13's views. Run r16 is an ECO trial on
+r13's routed tile: its figures are the repair's on the extraction, and the
+count in the DRC column is the detailed router's. Run r17's TNS is sign-off's
+sum over the 234 missing endpoints.
 
 2. Records
 ==========
@@ -61,4 +68,7 @@ r08, r09 r08-cluster-first-placement.rst    tile 113.4 um wide, cluster 360 um w
 r10, r11 r10-tile-wide.rst                  clock trees without root rules, lower adjustments
 r12      r12-cluster-360.rst                cluster within 5% of the period on 360 um
 r13      r13-tile-routed.rst                tile routed clean, hold left to the ECO round
+r15      r15-cluster-clock-tree.rst         whole tree by the tree builder, gate copies, trunks
+r16      r16-tile-eco-trial.rst             read the SPEF before timing, ECO reroutes the block
+r17      r17-tile-eco.rst                   finer tile straps kept, ECO that keeps wires needed
 ======== ================================== ==============================================
