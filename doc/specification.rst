@@ -770,3 +770,14 @@ spill controllers and the collector cycle by cycle, with the stages of section
 within the bound. It stops with an error when a tile opens more runs than the
 run table holds or a write would land on a word still to be read.
 ``python3 -m pytest model`` runs both models' checks.
+
+13. RTL freeze
+==============
+
+The RTL is frozen at commit f9b85ad, the RTL of every implementation run from
+r10 on. Line and branch coverage were 100% at both levels with no exclusion
+in the sign-off runs on it, and CI runs the coverage check from the freeze on.
+A later RTL change needs a reason from a report, a review case or a failing
+test, given in its commit. The setup misses of run r17 inside the tile (the
+refill stage's valid flags to the leaf heads, 19 logic levels) are such a
+reason if no ECO closes them.

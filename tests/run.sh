@@ -43,13 +43,13 @@ check model python3 -m pytest -q model
 check documents python3 tests/check_rst.py doc/*.rst
 
 # ----------------------------------------------------------------------
-# Bench and mutants on the RTL, both levels
+# Bench, mutants and coverage on the RTL, both levels
 # ----------------------------------------------------------------------
 check function_tile verdict build/ci/function_tile.log \
-    signoff run signoff/agg_tile.toml --only lock,design,bench,mutants -j "$threads" \
+    signoff run signoff/agg_tile.toml --only lock,design,bench,mutants,coverage -j "$threads" \
     --out build/signoff/agg_tile.function
 check function_cluster verdict build/ci/function_cluster.log \
-    signoff run signoff/agg_cluster.toml --only lock,design,bench,mutants -j "$threads" \
+    signoff run signoff/agg_cluster.toml --only lock,design,bench,mutants,coverage -j "$threads" \
     --out build/signoff/agg_cluster.function
 
 # ----------------------------------------------------------------------

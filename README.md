@@ -20,38 +20,39 @@ controller sits between its tile and its SRAM.
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at full size within
-5% of the period at the slow corner: the tile at -3.1 ps (the placement
-stage of run r10) and the cluster at -7.0 ps (run r12). The tile is
-113.40 x 88.02 um and the cluster 360 x 360 um, after the 97.2 um tile and
-the 270 um cluster failed to route (runs r07 to r09).
+The design is **not signed off**. The RTL is frozen at commit f9b85ad
+(specification, section 13). Both levels were placed at full size within 5%
+of the period at the slow corner: the tile at -3.1 ps (run r10) and the
+cluster at -7.0 ps (run r12). The tile is 113.40 x 88.02 um and the cluster
+360 x 360 um.
 
-The tile is routed with no routing violation and streamed to GDS (run r13),
-and its first full sign-off run is SIGNOFF FAIL: setup -103.0 ps at SS and
-hold -19.5 ps at FF after extraction, 223 slew misses on scan-in pins,
-and static IR drop 0.98% against its 0.4% share. Its first GDS was streamed
-with the wrong layer map; on the fixed stream LVS passes (the kit has no LVS
-deck, so sign-off traces metal and vias to the cells' pins) and so does DRC
-(36 of the die's 108 windows, as sign-off draws them). The cluster's clock tree,
-routing and sign-off are open. signoff/pending lists every open item with
-its figure.
+The tile is routed with no routing violation, through an ECO round, and
+streamed to GDS (run r17). Its full sign-off run is SIGNOFF FAIL with 22
+checks passed: setup -68.4 ps at SS and hold -18.0 ps at FF after extraction,
+165 slew misses on scan-in pins, clock pin slew 63.7 ps at TT on 9 pins
+(limit 60), and static IR drop 0.42% against its 0.4% share (from 0.98% in
+run r13, after the M5 and M6 straps were made twice as dense). LVS (the kit
+has no LVS deck, so sign-off traces metal and vias to the cells' pins) and
+DRC pass. The cluster's clock tree stage was run in trials (run r15); its
+routing and sign-off are open. signoff/pending lists every open item with its
+figure.
 
 The targets against the measured results are listed below. Each figure names
 the run that made it (runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS | 943 ps | tile routed and extracted -103.0 ps in sign-off (r13); cluster placed -7.0 ps (r12) | r13, r12 |
-| Fabric clock | 833 ps | routed tile +21.8 ps at SS in sign-off | r13 |
+| Core clock, SS | 943 ps | tile routed and extracted -68.4 ps in sign-off (r17); cluster -51.1 ps after its clock tree (r15) | r17, r15 |
+| Fabric clock | 833 ps | met in the routed tile's sign-off; cluster fabric inputs miss hold by 186.6 ps at FF (review case L12) | r17, r15 |
 | Setup / hold uncertainty | 28 / 8 ps | applied in every flow and sign-off SDC | |
 | Cluster throughput | 16 edges a cycle | 16.000 in the steady window (bench `peak`) | bench |
-| Tile utilization, routed | 52% | 55.0% (open) | r13 |
-| Placed instances | about 215,000 | tile 35,664 routed, cluster 68,389 placed, about 353,700 in all (open) | r13, r12 |
+| Tile utilization, routed | 52% | 57.6% (open) | r17 |
+| Placed instances | about 215,000 | tile 37,371 routed, cluster 82,112 after its clock tree, about 381,000 in all (open) | r17, r15 |
 | Top-level cells (synthesis) | at most 45,000 | 38,920 mapped (r03) | r03 |
-| SLVT share | at most 32% | tile 4.3% routed, cluster 5.1% placed | r13, r12 |
+| SLVT share | at most 32% | tile 6.1% routed, cluster 5.4% placed | r17, r15 |
 | Line and branch coverage | 90% | 100% and 100% at both levels (signoff coverage) | bench |
-| Static IR drop, per rail | 2.4% at simulated power (0.4% tile, 2.0% cluster) | tile 0.98% (open); cluster not run | r13 |
-| Port budgets | edge 425, writeback 470, fabric 330 ps | in the cluster SDC, timed only in flow placement (open) | |
+| Static IR drop, per rail | 2.4% at simulated power (0.4% tile, 2.0% cluster) | tile 0.42% VDD (open), VSS passes; cluster not run | r17 |
+| Port budgets | edge 425, writeback 470, fabric 330 ps | cluster after its clock tree: `wb_ready` to a clock gate -51.1 ps, fabric outputs +50.2 ps, fabric input hold -186.6 ps | r15 |
 
 ## Build and test
 
@@ -63,9 +64,9 @@ document check.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: reference model tests, document check, bench and mutants at both levels, the tile through global placement, the floorplan check and early sign-off at both levels; ends with a pass/fail count |
-| `make place LEVEL=agg_tile` | one stage of the flow (`synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `abstract`, `eco`) for one level |
-| `make checks` | the project's own checks: scan shift, reset X, flat timing, floorplan and layout figures, IR map, tile M6 drop estimate |
+| `make test` | the landing checks: reference model tests, document check, bench, mutants and coverage at both levels, the tile through global placement, the floorplan check and early sign-off at both levels; ends with a pass/fail count |
+| `make place LEVEL=agg_tile` | one stage of the flow (`synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco`, `finish`, `abstract`) for one level; the ECO round runs on the routed database ahead of fill and extraction |
+| `make checks` | the project's own checks: scan shift, reset X, flat timing, clock trees per corner, floorplan and layout figures, IR map, tile M6 drop estimate |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level and `make checks` |
 
 ## Repository
