@@ -51,6 +51,12 @@ finish:    $(BUILD)/6_finish.odb
 eco:       $(BUILD)/5_eco.odb
 abstract:  $(BUILD)/$(LEVEL).lef
 
+# The ECO round reroutes the whole block. At the cluster it is off by
+# default until its routing time is known (ECO=1 runs it).
+ECO_agg_tile    := 1
+ECO_agg_cluster := 0
+ECO ?= $(ECO_$(LEVEL))
+
 # Views come from the final database, or from an earlier stage so that
 # the level above can start (ABSTRACT_FROM=4_cts).
 ABSTRACT_FROM ?= 6_finish
@@ -111,7 +117,12 @@ $(STAMPS)/eco.hash: flow/stages/eco.tcl $(wildcard flow/$(LEVEL)/eco.tcl) $(SETU
 		$(BUILD)/5_route.odb FORCE
 	$(stamp)
 $(BUILD)/5_eco.odb: $(STAMPS)/eco.hash
+ifeq ($(ECO),1)
 	$(call run,5_eco,$(OPENROAD) flow/stages/eco.tcl)
+else
+	@echo "$(LEVEL): 5_eco skipped (ECO=0), routed database passed on"
+	cp $(BUILD)/5_route.odb $@
+endif
 
 $(STAMPS)/finish.hash: flow/stages/finish.tcl flow/lib/stream.py $(SETUP) $(SDC) $(VIEWS) $(MACRO_GDS) \
 		$(BUILD)/5_eco.odb FORCE
