@@ -82,13 +82,13 @@ set_output_delay {*}$core   -min 0   [get_ports {wb_valid wb_data[*]}]
 set_input_delay  {*}$core   -max 425 [get_ports core_rst_n]
 set_input_delay  {*}$core   -min 0   [get_ports core_rst_n]
 # The scan ports carry nothing in this mode, and the shift mode times
-# them at 10 ns. Here they get the whole period inside the cluster: the
-# fabric chains' outputs start in the north tiles and cross the whole
-# cluster to the south edge, which took 756 ps at SS after the tree
-# (run r15) where a fabric budget leaves 475.
-set_input_delay  {*}$core   -max 0   $scan_in_core
+# them at 10 ns. Here they get 50 ps outside the cluster: the fabric
+# chains' outputs start in the north tiles and cross the whole cluster
+# to the south edge, which took 756 ps at SS after the tree (run r15)
+# where a fabric budget leaves 475.
+set_input_delay  {*}$core   -max 50  $scan_in_core
 set_input_delay  {*}$core   -min 0   $scan_in_core
-set_output_delay {*}$core   -max 0   $scan_out_core
+set_output_delay {*}$core   -max 50  $scan_out_core
 set_output_delay {*}$core   -min 0   $scan_out_core
 
 # Scan enable reaches registers of both clocks, those in the tiles too.
@@ -106,7 +106,7 @@ set_output_delay {*}$fabric -min 0   [get_ports {fbus_l_out[*] fbus_r_out[*]}]
 # fabric_clk: reset and scan
 set_input_delay  {*}$fabric -max 330 [get_ports fabric_rst_n]
 set_input_delay  {*}$fabric -min 0   [get_ports fabric_rst_n]
-set_input_delay  {*}$fabric -max 0   $scan_in_fabric
+set_input_delay  {*}$fabric -max 50  $scan_in_fabric
 set_input_delay  {*}$fabric -min 0   $scan_in_fabric
-set_output_delay {*}$fabric -max 0   $scan_out_fabric
+set_output_delay {*}$fabric -max 50  $scan_out_fabric
 set_output_delay {*}$fabric -min 0   $scan_out_fabric

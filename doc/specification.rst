@@ -705,8 +705,8 @@ Ports         Clock period     Outside       Inside after 28 ps uncertainty
 ``fbus_*``    833 ps           330 ps        475 ps
 ============= ================ ============= =====================================
 
-The scan ports carry nothing in ``func`` and get no outside budget there,
-since the shift mode times them at 10 ns with 2 ns outside. Every cluster port
+The scan ports carry nothing in ``func`` and get 50 ps outside the cluster
+there, since the shift mode times them at 10 ns with 2 ns outside. Every cluster port
 is registered next to its pin. The tile's own constraints
 give each core port 60% of the period outside the tile (566 ps), which leaves
 349 ps after uncertainty for the flop next to the pin. Flat timing across both

@@ -72,7 +72,7 @@ pins straight to the north tiles' pins.
 ========
 
 - Cluster clock stage rewritten as in r15c (specification, section 8).
-- Scan ports get no outside budget in ``func`` at the cluster: the fabric
+- Scan ports get 50 ps outside the cluster in ``func``: the fabric
   chains' outputs start in the north tiles and took 756 ps to the south pins.
 - The fabric input hold is a fault of the plan with no fix yet (review case
   L12) and is listed in signoff/pending.

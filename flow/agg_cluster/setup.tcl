@@ -54,7 +54,8 @@ set place(max_fanout)  24                           ;# see read_flow_sdc
 # ----------------------------------------------------------------------
 set route(signal)      M2-M7
 set route(clock)       M4-M7
-set route(adjust)      {M2 0.5 M3 0.4 M4 0.3 M5 0.3 M6 0.3 M7 0.3}
+set route(adjust)      {M2 0.35 M3 0.2 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+set route(rounds)      1                            ;# repair and route rounds at global route
 
 # ----------------------------------------------------------------------
 # Floorplan check targets

@@ -33,8 +33,9 @@ report_checks -path_delay max -format full_clock_expanded -fields {slew cap fano
 # The hold buffers and their legalization move cells, and the next route
 # lengthens some nets: the first routed tile went from +0.8 ps after
 # setup repair to -99.8 ps on the second route (run r13), so repair and
-# route run twice.
-foreach round {1 2} {
+# route run twice unless the level's setup says otherwise.
+set rounds [expr {[info exists route(rounds)] ? $route(rounds) : 2}]
+for {set round 1} {$round <= $rounds} {incr round} {
     repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
     repair_timing -setup -setup_margin $cts(setup_margin) -max_iterations [expr {$cts(rounds) * $cts(iterations)}]
     repair_timing -hold  -hold_margin  $route(hold_margin)
