@@ -10,7 +10,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-STAGES  = ["7_eco", "6_final", "6_finish", "5_route", "4_cts", "3_place"]
+STAGES  = ["6_final", "6_finish", "5_eco", "5_route", "4_cts", "3_place"]
 TAIL    = 64
 TIMEOUT = int(os.environ.get("SCAN_TIMEOUT", "900"))
 THREADS = os.environ.get("THREADS", "4")

@@ -34,6 +34,7 @@ r14    agg_cluster  place     ae16fe8 -10.2      -31.7     8.6 / -44.5 n/a      
 r15    agg_cluster  cts       ae6ce3e -51.1      -515.2    -241.8/-186 n/a      n/a   not read    82,112
 r16    agg_tile     eco       ae6ce3e 0.0        0.0       not read    n/a      7.8e5 not read    not read
 r17    agg_tile     signoff   ae6ce3e -68.4      -2,735    7.7 / -18.0 0        0     5,498.5     37,371
+r18    agg_cluster  groute    aa14c82 -72.6      -1,166.6  -274/-229.4 39,488   n/a   not read    76,164
 ====== ============ ========= ======= ========== ========= =========== ======== ===== =========== =========
 
 Run r03 is a synthesis-only count of the top's own logic (tiles as black boxes,
@@ -49,7 +50,8 @@ one by one. Run r15 is the last of three clock tree trials of the cluster in
 a scratch folder, on a placement with r13's views. Run r16 is an ECO trial on
 r13's routed tile: its figures are the repair's on the extraction, and the
 count in the DRC column is the detailed router's. Run r17's TNS is sign-off's
-sum over the 234 missing endpoints.
+sum over the 234 missing endpoints. Run r18's slack is from its clock tree
+stage and its overflow from a global route stopped after 5 extra rounds.
 
 2. Records
 ==========
@@ -71,4 +73,5 @@ r13      r13-tile-routed.rst                tile routed clean, hold left to the 
 r15      r15-cluster-clock-tree.rst         whole tree by the tree builder, gate copies, trunks
 r16      r16-tile-eco-trial.rst             read the SPEF before timing, ECO reroutes the block
 r17      r17-tile-eco.rst                   finer tile straps kept, ECO that keeps wires needed
+r18      r18-cluster-global-route.rst       spine floorplan to be reworked around the SRAM columns
 ======== ================================== ==============================================

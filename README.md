@@ -33,26 +33,36 @@ checks passed: setup -68.4 ps at SS and hold -18.0 ps at FF after extraction,
 (limit 60), and static IR drop 0.42% against its 0.4% share (from 0.98% in
 run r13, after the M5 and M6 straps were made twice as dense). LVS (the kit
 has no LVS deck, so sign-off traces metal and vias to the cells' pins) and
-DRC pass. The cluster's clock tree stage was run in trials (run r15); its
-routing and sign-off are open. signoff/pending lists every open item with its
-figure.
+DRC pass. The cluster is placed and has its clock trees (run r18), but its
+global route overflows in the SRAM columns of rows 0 and 1, where the
+distributor's ingress buses cross the SRAMs, so the spine floorplan must change
+before the cluster can be routed. The cluster's routing, GDS and sign-off are
+open. signoff/pending lists every open sign-off item with its figure.
+
+Of the project's own checks, the scan shift simulation passes at the tile
+(five chains, 5,899 flops, run r17's netlist) and at the cluster's placed
+database (44 chains, 55,690 flops with the tiles'), and fails at the cluster's
+clock tree database (chain 41 reads every bit wrong, and the chains hold 8,497
+of 8,498 scan flops), so the clock tree stage breaks a chain. The cause was not
+traced. The reset X check passes at both levels. Flat timing, the
+cluster IR map and the layout figures of a routed cluster were not run.
 
 The targets against the measured results are listed below. Each figure names
 the run that made it (runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS | 943 ps | tile routed and extracted -68.4 ps in sign-off (r17); cluster -51.1 ps after its clock tree (r15) | r17, r15 |
-| Fabric clock | 833 ps | met in the routed tile's sign-off; cluster fabric inputs miss hold by 186.6 ps at FF (review case L12) | r17, r15 |
+| Core clock, SS | 943 ps | tile routed and extracted -68.4 ps in sign-off (r17); cluster -72.6 ps after its clock tree (r18) | r17, r18 |
+| Fabric clock | 833 ps | met in the routed tile's sign-off; cluster fabric inputs miss hold by 229.4 ps at FF (review case L12) | r17, r18 |
 | Setup / hold uncertainty | 28 / 8 ps | applied in every flow and sign-off SDC | |
 | Cluster throughput | 16 edges a cycle | 16.000 in the steady window (bench `peak`) | bench |
 | Tile utilization, routed | 52% | 57.6% (open) | r17 |
-| Placed instances | about 215,000 | tile 37,371 routed, cluster 82,112 after its clock tree, about 381,000 in all (open) | r17, r15 |
+| Placed instances | about 215,000 | tile 37,371 routed, cluster 76,164 after its clock tree, about 375,000 in all (open) | r17, r18 |
 | Top-level cells (synthesis) | at most 45,000 | 38,920 mapped (r03) | r03 |
-| SLVT share | at most 32% | tile 6.1% routed, cluster 5.4% placed | r17, r15 |
+| SLVT share | at most 32% | tile 6.1% routed, cluster 8.9% after its clock tree | r17, r18 |
 | Line and branch coverage | 90% | 100% and 100% at both levels (signoff coverage) | bench |
 | Static IR drop, per rail | 2.4% at simulated power (0.4% tile, 2.0% cluster) | tile 0.42% VDD (open), VSS passes; cluster not run | r17 |
-| Port budgets | edge 425, writeback 470, fabric 330 ps | cluster after its clock tree: `wb_ready` to a clock gate -51.1 ps, fabric outputs +50.2 ps, fabric input hold -186.6 ps | r15 |
+| Port budgets | edge 425, writeback 470, fabric 330 ps | cluster after its clock tree: `wb_ready` to the distributor -72.6 ps, fabric input hold -229.4 ps; fabric outputs met (+50.2 ps) in trial r15 | r18, r15 |
 
 ## Build and test
 
