@@ -58,9 +58,11 @@ crossing falls to M5 to M7 beside the SRAMs.
 
 The scan shift check on the clock tree database failed: chain 41 reads 65 of
 65 bits wrong and the chains hold 8,497 of 8,498 scan flops. On the placed
-database it passes (44 chains, 55,690 flops with the tiles'), so the clock
-tree stage (gate copies, leaf delay buffers, trunks or repair) breaks the
-chain. The picture is runs/pictures/agg_cluster_cts_r18.png.
+database it passes (44 chains, 55,690 flops with the tiles'). The scan-in
+connection of every cluster flop, traced back through buffers to its source,
+is the same in both databases, so the chain's wiring is unchanged. A race in
+the check's zero-delay simulation behind the leaf delay buffers would explain
+it and was not confirmed. The picture is runs/pictures/agg_cluster_cts_r18.png.
 
 4. Next
 =======

@@ -43,8 +43,10 @@ Of the project's own checks, the scan shift simulation passes at the tile
 (five chains, 5,899 flops, run r17's netlist) and at the cluster's placed
 database (44 chains, 55,690 flops with the tiles'), and fails at the cluster's
 clock tree database (chain 41 reads every bit wrong, and the chains hold 8,497
-of 8,498 scan flops), so the clock tree stage breaks a chain. The cause was not
-traced. The reset X check passes at both levels. Flat timing, the
+of 8,498 scan flops), The scan-in connections of every cluster flop, traced through buffers, are the
+same in both databases, so the failure may be a race in the check's
+zero-delay simulation behind the new leaf delay buffers. That was not
+confirmed. The reset X check passes at both levels. Flat timing, the
 cluster IR map and the layout figures of a routed cluster were not run.
 
 The targets against the measured results are listed below. Each figure names
