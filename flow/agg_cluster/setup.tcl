@@ -30,9 +30,12 @@ set synth(macro_lib)   [list $ram_dir/lib/NLDM/fakeram_256x128.lib]
 # Floorplan
 # ----------------------------------------------------------------------
 # Both sides are multiples of the 90 um VDD and VSS bump period. The
-# width holds two 113.4 um tiles and a 132.8 um spine.
-set floorplan(die)          {0 0 360 360}
-set floorplan(core)         {0 0.81 360 359.10}          ;# 1327 rows, holds the 88.02 um tiles
+# width holds two 113.4 um tiles and a 222.8 um spine. The 132.8 um
+# spine of a 360 um die overflowed at global route (46,451 after five
+# extra rounds), since the ingress and result buses of all eight tiles
+# cross the SRAM columns; at 450 um the route had no overflow.
+set floorplan(die)          {0 0 450 360}
+set floorplan(core)         {0 0.81 450 359.10}          ;# 1327 rows, holds the 88.02 um tiles
 set floorplan(macro_halo)   {1.0 2.7}                    ;# um, leaves no row in the channels between tile rows
 
 # ----------------------------------------------------------------------
@@ -43,10 +46,10 @@ set scan(chains)       [dict create core_clk {40 41 42 43}]
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
-# The spine's rows hold about 33,000 um2 beside the SRAMs and halos, so
-# its 7,000 um2 of logic fill them near 21%, whatever the core average
+# The spine's rows hold about 65,000 um2 beside the SRAMs and halos, so
+# its 9,700 um2 of logic fill them near 15%, whatever the core average
 # says. The target keeps the logic near its tiles and SRAMs.
-set place(density)     0.62
+set place(density)     0.55
 set place(max_fanout)  24                           ;# see read_flow_sdc
 
 # ----------------------------------------------------------------------
