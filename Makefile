@@ -221,14 +221,23 @@ pictures:
 # Sign-off
 # ----------------------------------------------------------------------
 # Both levels to GDS, the tile's views from its final database, then
-# sign-off of each level and the project's own checks.
+# sign-off of each level and the project's own checks. A failed sign-off
+# does not stop the other level or the checks, and fails the target at
+# the end. The run time goes to build/signoff_runtime.txt.
 signoff:
-	$(MAKE) LEVEL=agg_tile finish
-	$(MAKE) LEVEL=agg_tile abstract ABSTRACT_FROM=6_finish
-	$(MAKE) LEVEL=agg_cluster finish
-	signoff run signoff/agg_tile.toml --out build/signoff/agg_tile
-	signoff run signoff/agg_cluster.toml --out build/signoff/agg_cluster
-	$(MAKE) -k checks
+	@start=$$(date +%s); \
+	$(MAKE) LEVEL=agg_tile finish && \
+	$(MAKE) LEVEL=agg_tile abstract ABSTRACT_FROM=6_finish && \
+	$(MAKE) LEVEL=agg_cluster finish || exit 1; \
+	echo "flow to GDS $$(( $$(date +%s) - start )) s" > build/signoff_runtime.txt; \
+	status=0; \
+	signoff run signoff/agg_tile.toml --out build/signoff/agg_tile || status=1; \
+	signoff run signoff/agg_cluster.toml --out build/signoff/agg_cluster || status=1; \
+	echo "with sign-off $$(( $$(date +%s) - start )) s" >> build/signoff_runtime.txt; \
+	$(MAKE) -k checks || status=1; \
+	echo "with checks $$(( $$(date +%s) - start )) s" >> build/signoff_runtime.txt; \
+	cat build/signoff_runtime.txt; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
