@@ -108,12 +108,14 @@ $(STAMPS)/groute.hash: flow/stages/groute.tcl $(SETUP) $(SDC) $(VIEWS) $(BUILD)/
 $(BUILD)/5_global_route.odb: $(STAMPS)/groute.hash
 	$(call run,5_global_route,$(OPENROAD) flow/stages/groute.tcl)
 
-$(STAMPS)/route.hash: flow/stages/route.tcl $(SETUP) $(SDC) $(BUILD)/5_global_route.odb FORCE
+$(STAMPS)/route.hash: flow/stages/route.tcl $(wildcard flow/$(LEVEL)/route.tcl) $(SETUP) $(SDC) \
+		$(BUILD)/5_global_route.odb FORCE
 	$(stamp)
 $(BUILD)/5_route.odb: $(STAMPS)/route.hash
 	$(call run,5_route,$(OPENROAD) flow/stages/route.tcl)
 
-$(STAMPS)/eco.hash: flow/stages/eco.tcl $(wildcard flow/$(LEVEL)/eco.tcl) $(SETUP) $(SDC) $(VIEWS) \
+$(STAMPS)/eco.hash: flow/stages/eco.tcl $(wildcard flow/$(LEVEL)/eco.tcl flow/$(LEVEL)/route.tcl) $(SETUP) \
+		$(SDC) $(VIEWS) \
 		$(BUILD)/5_route.odb FORCE
 	$(stamp)
 $(BUILD)/5_eco.odb: $(STAMPS)/eco.hash

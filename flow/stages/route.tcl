@@ -15,9 +15,16 @@ set_routing_layers -signal $route(signal) -clock $route(clock)
 # ----------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------
+if {[file exists flow/$::env(LEVEL)/route.tcl]} {
+    source flow/$::env(LEVEL)/route.tcl
+    before_detailed_route
+}
 detailed_route \
     -output_drc      $flow(reports)/5_route.drc.rpt \
     -droute_end_iter 64 \
     -verbose         1
+if {[info procs after_detailed_route] ne ""} {
+    after_detailed_route
+}
 
 write_db $flow(build)/5_route.odb
