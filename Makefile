@@ -51,8 +51,9 @@ finish:    $(BUILD)/6_finish.odb
 eco:       $(BUILD)/5_eco.odb
 abstract:  $(BUILD)/$(LEVEL).lef
 
-# The ECO round reroutes the whole block. At the cluster it is off by
-# default until its routing time is known (ECO=1 runs it).
+# The ECO stage runs two rounds, each rerouting the whole block inside
+# its guides. At the cluster it is off by default until its routing time
+# is known (ECO=1 runs it).
 ECO_agg_tile    := 1
 ECO_agg_cluster := 0
 ECO ?= $(ECO_$(LEVEL))
@@ -120,7 +121,8 @@ $(STAMPS)/eco.hash: flow/stages/eco.tcl $(wildcard flow/$(LEVEL)/eco.tcl flow/$(
 	$(stamp)
 $(BUILD)/5_eco.odb: $(STAMPS)/eco.hash
 ifeq ($(ECO),1)
-	$(call run,5_eco,$(OPENROAD) flow/stages/eco.tcl)
+	$(call run,5_eco_1,env ECO_ROUND=1 ECO_LAST=0 $(OPENROAD) flow/stages/eco.tcl)
+	$(call run,5_eco_2,env ECO_ROUND=2 ECO_LAST=1 $(OPENROAD) flow/stages/eco.tcl)
 else
 	@echo "$(LEVEL): 5_eco skipped (ECO=0), routed database passed on"
 	cp $(BUILD)/5_route.odb $@

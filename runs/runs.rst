@@ -35,6 +35,7 @@ r15    agg_cluster  cts       ae6ce3e -51.1      -515.2    -241.8/-186 n/a      
 r16    agg_tile     eco       ae6ce3e 0.0        0.0       not read    n/a      7.8e5 not read    not read
 r17    agg_tile     signoff   ae6ce3e -68.4      -2,735    7.7 / -18.0 0        0     5,498.5     37,371
 r18    agg_cluster  groute    aa14c82 -72.6      -1,166.6  -274/-229.4 39,488   n/a   not read    76,164
+r20    agg_tile     signoff   2d62db2 -14.2      -503.2    27.5 / 6.6  0        0     5,507.0     37,486
 ====== ============ ========= ======= ========== ========= =========== ======== ===== =========== =========
 
 Run r03 is a synthesis-only count of the top's own logic (tiles as black boxes,
@@ -51,7 +52,10 @@ a scratch folder, on a placement with r13's views. Run r16 is an ECO trial on
 r13's routed tile: its figures are the repair's on the extraction, and the
 count in the DRC column is the detailed router's. Run r17's TNS is sign-off's
 sum over the 234 missing endpoints. Run r18's slack is from its clock tree
-stage and its overflow from a global route stopped after 5 extra rounds.
+stage and its overflow from a global route stopped after 5 extra rounds. Run
+r20 is a trial of two ECO rounds inside the kept guides on r17's routed tile,
+in a scratch folder, with the ECO stage as changed after commit 2d62db2; its
+hold at SS is the flow's.
 
 2. Records
 ==========
@@ -74,4 +78,5 @@ r15      r15-cluster-clock-tree.rst         whole tree by the tree builder, gate
 r16      r16-tile-eco-trial.rst             read the SPEF before timing, ECO reroutes the block
 r17      r17-tile-eco.rst                   finer tile straps kept, ECO that keeps wires needed
 r18      r18-cluster-global-route.rst       spine floorplan to be reworked around the SRAM columns
+r20      r20-tile-eco-guides.rst            ECO keeps the guides and runs two rounds
 ======== ================================== ==============================================

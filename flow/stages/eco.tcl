@@ -7,7 +7,14 @@ source flow/$::env(LEVEL)/setup.tcl
 source flow/lib/platform.tcl
 source flow/lib/report.tcl
 
-open_stage $flow(build)/5_route.odb
+# Round 1 starts from the routed database and round 2 from round 1's.
+# A second round repairs what the first round's reroute left: setup
+# -17.7 ps and hold -16.2 ps after one round, -0.6 ps and +6.6 ps after
+# two, on the flow's extraction (run r20).
+set round  [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set input  [expr {$round == 1 ? "5_route" : "5_eco_[expr {$round - 1}]"}]
+set output [expr {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST) ? "5_eco" : "5_eco_$round"}]
+open_stage $flow(build)/$input.odb
 set ::clock_tree_built 1
 read_flow_sdc
 set_dont_use [dont_use_cells]
@@ -24,11 +31,11 @@ foreach {layer adjustment} $route(adjust) {
 # 100 ps on the first routed tile (run r13).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform(dir)/rcx_patterns.rules
-write_spef $flow(build)/5_route.spef
+write_spef $flow(build)/$input.spef
 foreach corner $flow(corners) {
-    read_spef -corner $corner $flow(build)/5_route.spef
+    read_spef -corner $corner $flow(build)/$input.spef
 }
-report_stage 5_eco_before
+report_stage ${output}_before
 
 # ----------------------------------------------------------------------
 # Repair
@@ -44,6 +51,9 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# The global route of the routed database stays, so that only the nets
+# that the repair touches get new guides.
+global_route -start_incremental
 repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
 repair_timing -setup -setup_margin $cts(setup_margin) -max_iterations $eco(iterations)
 repair_timing -hold  -hold_margin  $route(hold_margin) -max_iterations $eco(iterations)
@@ -67,28 +77,37 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 
-# Every net loses its wires and the whole block is routed again on a
-# fresh global route. Keeping the untouched nets' wires left the
-# detailed router with pins outside their guides and 776,595 violations
-# on the first routed tile (run r16).
+# Every net loses its wires and is routed again inside its guides, which
+# are new only for the touched nets. A fresh global route of the whole
+# block moved the worst paths by 50 to 80 ps (-68.4 ps after extraction,
+# run r17), and keeping the untouched nets' wires left pins outside their
+# guides and 776,595 violations (run r16). With the guides kept the same
+# round read -17.7 ps (run r20).
+global_route -end_incremental -congestion_report_file $flow(reports)/$output.congestion.rpt -verbose
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-global_route -congestion_report_file $flow(reports)/5_eco.congestion.rpt -verbose
 estimate_parasitics -global_routing
-report_stage 5_eco_global_route
+report_stage ${output}_global_route
 
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
-detailed_route -output_drc $flow(reports)/5_eco.drc.rpt -droute_end_iter 64 -verbose 1
+if {[file exists flow/$flow(level)/route.tcl]} {
+    source flow/$flow(level)/route.tcl
+    before_detailed_route
+}
+detailed_route -output_drc $flow(reports)/$output.drc.rpt -droute_end_iter 64 -verbose 1
+if {[info procs after_detailed_route] ne ""} {
+    after_detailed_route
+}
 
 # ----------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------
 # The figures here rest on the global route's estimate; the finish stage
 # extracts the result.
-report_stage 5_eco
-write_db $flow(build)/5_eco.odb
+report_stage $output
+write_db $flow(build)/$output.odb
