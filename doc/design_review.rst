@@ -11,7 +11,7 @@ Oriel-AGG design review
 
 The design was reviewed against its requirements before design work, for
 ordinary operation, limits, errors, mode changes and budgets (cases O, R and
-B). Cases L1 to L12 came up in later changes to the architecture and are kept
+B). Cases L1 to L13 came up in later changes to the architecture and are kept
 in the same form. Each finding is listed below with its failing case, its
 severity, the fix in the Oriel-AGG design specification and the run that
 covers it. Bench runs carry the testbench's run names, and model checks are
@@ -274,6 +274,19 @@ the checks of the reference and cycle models.
        latency.
      - the cluster clock tree run (r15)
 
+   * - L13
+     - In the 360 um cluster the ingress and result buses of all eight tiles,
+       about 1,860 wires, cross the SRAM columns, where only M6 runs across,
+       and the distributor fills the 38 um between the columns from the
+       south edge up. The cluster's global route overflowed by 39,488 after
+       five extra rounds (run r18), and by 46,451 with the spine logic spread
+       to a density of 0.42.
+     - high
+     - The cluster is 450 um wide, with a 222.8 um spine (specification,
+       section 7.2). Its placement routed globally with no overflow at 27%
+       usage.
+     - the cluster global route run (r19)
+
 2. Findings by run
 ==================
 
@@ -296,6 +309,7 @@ the cluster IR run                         B1
 the placed and routed tile runs            B2, B3, L9, L11
 the first placed cluster run               B3, L7
 the cluster clock tree run                 L12
+the cluster global route run               L13
 flat timing of the routed cluster          B4
 the cluster floorplan run                  L2
 the reset X check                          L10

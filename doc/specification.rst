@@ -541,7 +541,7 @@ registers and leaves the aggregation running. The SRAMs are not cleared.
 7.1 Outline and placement
 -------------------------
 
-The cluster is 360 x 360 um, four by four periods of the 90 um VDD and VSS
+The cluster is 450 x 360 um, five by four periods of the 90 um VDD and VSS
 bump pattern (bumps at a 45 um pitch), so every cluster of the chip sees the
 bumps in the same place. The tiles stand in
 two columns of four at a row pitch of 90 um, two bump periods. The placement is
@@ -554,7 +554,7 @@ Tiles      Column   x origin    y origins (rows 0 to 3)      Orientation
 ========== ======== =========== ============================ ===========
 0 to 3     left     0.240       0.960, 91.008, 181.056,      MY
                                 271.104
-4 to 7     right    246.432     0.960, 91.008, 181.056,      R0
+4 to 7     right    336.432     0.960, 91.008, 181.056,      R0
                                 271.104
 ========== ======== =========== ============================ ===========
 
@@ -584,14 +584,15 @@ width only. The 97.20 um tile of run r08 held 4,920 um2 of cells at its clock
 tree (60.3%), and its global route did not converge. A 52% tile needs about
 9,460 um2 of core, 110.2 um wide at that height, and the die is 113.40 um
 wide. The tile holds 4,965 um2 of cells at its clock tree in that outline
-(52.0%, run r10). Two such tiles leave a 132.8 um spine in the 360 um
-cluster, the next multiple of the bump period above 270 um (design review,
-case L9).
+(52.0%, run r10). Two such tiles left a 132.8 um spine in a 360 um cluster,
+the next multiple of the bump period above 270 um (design review, case L9).
+That spine did not route (case L13), and the cluster is one bump period
+wider, with a 222.8 um spine.
 
 7.3 Spine
 ---------
 
-The spine runs between x = 113.640 and 246.432 um and is 132.8 um wide. From
+The spine runs between x = 113.640 and 336.432 um and is 222.8 um wide. From
 west to east it holds the left spill controllers, the left SRAMs (R0, pins
 west), the shared logic, the right SRAMs (MY, pins east) and the right spill
 controllers. Each SRAM stands in its own tile's row, centred on the tile, with
@@ -614,15 +615,19 @@ bit at the x of its tile pins.
 The tile's core ports sit on its spine edge (west in R0) on M4 and M6, with
 records crossing the tile east to west on M6. ``fbn_data`` and ``fbs_data``
 sit on the north and south edges on M5, bit ``k`` at the same x on both, so a
-column connects with straight wires across the channels. The tile's scan pins
-sit on its south edge next to the spine corner.
+column connects with straight wires across the channels. The cluster flow
+draws these wires itself ahead of detailed routing, since the router finds no
+access point on those pins under the tile abstract's full-area obstructions.
+The tile's scan and reset pins sit on its spine edge between the ingress and
+clock pins.
 
 7.5 Routing layers
 ------------------
 
-The tile routes on M1 to M6 and the top level on M1 to M7. The top level
-crosses the SRAMs on M5 to M7, and the channels between tiles are at most
-10 um wide.
+The tile routes on M1 to M6 and the top level on M1 to M7. The SRAMs block
+M1 to M4, so the top level crosses them on M5 to M7, and the ingress and
+result buses of every tile cross its SRAM column on M6 alone. The channels
+between tiles are at most 10 um wide.
 
 8. Clocking
 ===========

@@ -2,9 +2,9 @@
 .. r20-tile-eco-guides.rst  Tile ECO inside the kept guides, two rounds
 .. ======================================================================
 
-===============================================
+================================================
 r20: tile ECO inside the kept guides, two rounds
-===============================================
+================================================
 
 1. Run
 ======

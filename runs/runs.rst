@@ -35,6 +35,7 @@ r15    agg_cluster  cts       ae6ce3e -51.1      -515.2    -241.8/-186 n/a      
 r16    agg_tile     eco       ae6ce3e 0.0        0.0       not read    n/a      7.8e5 not read    not read
 r17    agg_tile     signoff   ae6ce3e -68.4      -2,735    7.7 / -18.0 0        0     5,498.5     37,371
 r18    agg_cluster  groute    aa14c82 -72.6      -1,166.6  -274/-229.4 39,488   n/a   not read    76,164
+r19    agg_cluster  groute    2d62db2 -108.4     -2,893.6  -249/-203.2 0        64    10,767.4    78,990
 r20    agg_tile     signoff   2d62db2 -14.2      -503.2    27.5 / 6.6  0        0     5,507.0     37,486
 ====== ============ ========= ======= ========== ========= =========== ======== ===== =========== =========
 
@@ -53,6 +54,9 @@ r13's routed tile: its figures are the repair's on the extraction, and the
 count in the DRC column is the detailed router's. Run r17's TNS is sign-off's
 sum over the 234 missing endpoints. Run r18's slack is from its clock tree
 stage and its overflow from a global route stopped after 5 extra rounds. Run
+r19 is the cluster on its 450 um outline; its slack is from global route and
+its DRC count from detailed routing's 50th iteration, which had not ended when
+it was recorded. Run
 r20 is a trial of two ECO rounds inside the kept guides on r17's routed tile,
 in a scratch folder, with the ECO stage as changed after commit 2d62db2; its
 hold at SS is the flow's.
@@ -78,5 +82,6 @@ r15      r15-cluster-clock-tree.rst         whole tree by the tree builder, gate
 r16      r16-tile-eco-trial.rst             read the SPEF before timing, ECO reroutes the block
 r17      r17-tile-eco.rst                   finer tile straps kept, ECO that keeps wires needed
 r18      r18-cluster-global-route.rst       spine floorplan to be reworked around the SRAM columns
+r19      r19-cluster-routed.rst             cluster 450 um wide, pass-through wires drawn
 r20      r20-tile-eco-guides.rst            ECO keeps the guides and runs two rounds
 ======== ================================== ==============================================

@@ -11,12 +11,13 @@ records on a 256-bit writeback port. The design is hardened at two levels:
 `agg_tile`, placed eight times, and the top level `agg_cluster`, which holds the
 tiles, eight `fakeram_256x128` macros and the shared logic.
 
-![Placed cluster: tiles in two columns, SRAMs and shared logic in the spine](runs/pictures/agg_cluster_place_r12.png)
+![Cluster after global route: tiles in two columns, SRAMs and shared logic in the spine](runs/pictures/agg_cluster_groute_r19.png)
 
-The picture is the placed cluster of run r12 (commit ea2bb2b), drawn by
-`make pictures` (flow/lib/picture.tcl) and reduced by flow/lib/shrink_png.py.
-The distributor fills the south half of the spine centre, and each spill
-controller sits between its tile and its SRAM.
+The picture is the cluster of run r19 after global route (450 x 360 um),
+drawn by `make pictures` (flow/lib/picture.tcl) and reduced by
+flow/lib/shrink_png.py. The distributor fills the spine between the SRAM
+columns of row 0, and each spill controller sits between its tile and its
+SRAM.
 
 ## Status
 
@@ -24,47 +25,54 @@ The design is **not signed off**. The RTL is frozen at commit f9b85ad
 (specification, section 13). Both levels were placed at full size within 5%
 of the period at the slow corner: the tile at -3.1 ps (run r10) and the
 cluster at -7.0 ps (run r12). The tile is 113.40 x 88.02 um and the cluster
-360 x 360 um.
+450 x 360 um (360 x 360 um up to run r18).
 
-The tile is routed with no routing violation, through an ECO round, and
-streamed to GDS (run r17). Its full sign-off run is SIGNOFF FAIL with 22
-checks passed: setup -68.4 ps at SS and hold -18.0 ps at FF after extraction,
-165 slew misses on scan-in pins, clock pin slew 63.7 ps at TT on 9 pins
-(limit 60), and static IR drop 0.42% against its 0.4% share (from 0.98% in
-run r13, after the M5 and M6 straps were made twice as dense). LVS (the kit
-has no LVS deck, so sign-off traces metal and vias to the cells' pins) and
-DRC pass. The cluster is placed and has its clock trees (run r18), but its
-global route overflows in the SRAM columns of rows 0 and 1, where the
-distributor's ingress buses cross the SRAMs, so the spine floorplan must change
-before the cluster can be routed. The cluster's routing, GDS and sign-off are
-open. signoff/pending lists every open sign-off item with its figure.
+The tile of record is routed with no routing violation and streamed to GDS
+(run r17). Its full sign-off run is SIGNOFF FAIL with 22 checks passed (run
+again on the same build: SIGNOFF OPEN, every failure on the pending list):
+setup -68.4 ps at SS and hold -18.0 ps at FF after extraction, 165 slew misses
+on scan-in pins, clock pin slew 63.7 ps at TT on 9 pins (limit 60), and static
+IR drop 0.42% against its 0.4% share. LVS (the kit has no LVS deck, so
+sign-off traces metal and vias to the cells' pins) and DRC pass. The ECO stage
+now keeps the global route's guides and runs two rounds. On r17's routed
+database that took sign-off to -14.2 ps of setup (73 endpoints), +6.6 ps of
+hold, 28 slew misses, and a clock pin slew that passes (trial r20). The tile
+has not been rebuilt with it, since the cluster of run r19 uses r17's views.
+
+The cluster's 360 um spine did not route (review case L13). At 450 um its
+global route has no overflow (run r19), and its pass-through nets are drawn as
+straight M5 wires, since the router found no access point on those tile pins.
+Its detailed route had not ended when this status was written (64 violations
+in the 50th of 64 iterations), so the cluster has no GDS, sign-off run, IR map
+or flat timing yet. After global route its worst paths are the reset ports to
+the far tiles (-108.4 ps), ``wb_ready`` to the distributor (-103.5 ps), a
+distributor path (-97.6 ps), the pass-through outputs (-49.8 ps) and the
+pass-through inputs' hold at FF (-203.2 ps, review case L12). signoff/pending
+lists every open sign-off item with its figure.
 
 Of the project's own checks, the scan shift simulation passes at the tile
-(five chains, 5,899 flops, run r17's netlist) and at the cluster's placed
-database (44 chains, 55,690 flops with the tiles'), and fails at the cluster's
-clock tree database (chain 41 reads every bit wrong, and the chains hold 8,497
-of 8,498 scan flops), The scan-in connections of every cluster flop, traced through buffers, are the
-same in both databases, so the failure may be a race in the check's
-zero-delay simulation behind the new leaf delay buffers. That was not
-confirmed. The reset X check passes at both levels. Flat timing, the
-cluster IR map and the layout figures of a routed cluster were not run.
+(five chains, 5,899 flops) and at the cluster's clock tree database of run r19
+(44 chains, 55,690 flops with the tiles'). Its flop models now switch 1 ns
+after the clock, which removed a zero-delay race that had read chain 41 one
+flop short. The reset X check passes at both levels. The clock tree check
+reads 86.6 ps of spread at SS at the cluster's tree (placement estimates).
 
 The targets against the measured results are listed below. Each figure names
 the run that made it (runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS | 943 ps | tile routed and extracted -68.4 ps in sign-off (r17); cluster -72.6 ps after its clock tree (r18) | r17, r18 |
-| Fabric clock | 833 ps | met in the routed tile's sign-off; cluster fabric inputs miss hold by 229.4 ps at FF (review case L12) | r17, r18 |
+| Core clock, SS | 943 ps | tile -68.4 ps in sign-off (r17), -14.2 ps with the two-round ECO (trial r20); cluster -108.4 ps after global route (r19) | r17, r20, r19 |
+| Fabric clock | 833 ps | met in the tile's sign-off; cluster pass-through outputs -49.8 ps and inputs' hold -203.2 ps at FF after global route (review case L12) | r17, r19 |
 | Setup / hold uncertainty | 28 / 8 ps | applied in every flow and sign-off SDC | |
 | Cluster throughput | 16 edges a cycle | 16.000 in the steady window (bench `peak`) | bench |
 | Tile utilization, routed | 52% | 57.6% (open) | r17 |
-| Placed instances | about 215,000 | tile 37,371 routed, cluster 76,164 after its clock tree, about 375,000 in all (open) | r17, r18 |
+| Placed instances | about 215,000 | tile 37,371 routed, cluster 78,990 after global route, about 378,000 in all (open) | r17, r19 |
 | Top-level cells (synthesis) | at most 45,000 | 38,920 mapped (r03) | r03 |
-| SLVT share | at most 32% | tile 6.1% routed, cluster 8.9% after its clock tree | r17, r18 |
+| SLVT share | at most 32% | tile 6.1% routed, cluster 8.0% after global route | r17, r19 |
 | Line and branch coverage | 90% | 100% and 100% at both levels (signoff coverage) | bench |
 | Static IR drop, per rail | 2.4% at simulated power (0.4% tile, 2.0% cluster) | tile 0.42% VDD (open), VSS passes; cluster not run | r17 |
-| Port budgets | edge 425, writeback 470, fabric 330 ps | cluster after its clock tree: `wb_ready` to the distributor -72.6 ps, fabric input hold -229.4 ps; fabric outputs met (+50.2 ps) in trial r15 | r18, r15 |
+| Port budgets | edge 425, writeback 470, fabric 330 ps | cluster after global route: reset ports -108.4 ps, `wb_ready` -103.5 ps, pass-through outputs -49.8 ps, inputs' hold -203.2 ps | r19 |
 
 ## Build and test
 
@@ -77,9 +85,9 @@ document check.
 | Command | What it does |
 |---|---|
 | `make test` | the landing checks: reference model tests, document check, bench, mutants and coverage at both levels, the tile through global placement, the floorplan check and early sign-off at both levels; ends with a pass/fail count |
-| `make place LEVEL=agg_tile` | one stage of the flow (`synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco`, `finish`, `abstract`) for one level; the ECO round runs on the routed database ahead of fill and extraction |
+| `make place LEVEL=agg_tile` | one stage of the flow (`synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco`, `finish`, `abstract`) for one level; the ECO stage runs two rounds on the routed database ahead of fill and extraction |
 | `make checks` | the project's own checks: scan shift, reset X, flat timing, clock trees per corner, floorplan and layout figures, IR map, tile M6 drop estimate |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level and `make checks` |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level and `make checks`; its run time goes to build/signoff_runtime.txt (not yet run end to end) |
 
 ## Repository
 
