@@ -106,7 +106,9 @@ trunk's latency is spent inside them.
 
 Detailed routing started at 00:20 with 8 threads. Its first iterations read
 44,581, 18,121 and about 10,700 violations, and it stood at 64 violations in
-its 50th iteration (of 64) at 02:42, between 60 and 110 since the 10th.
+its 50th iteration (of 64) at 02:42 and at 68 in its 57th at 03:35, between
+60 and 110 since the 10th. It was still running when this record was
+committed.
 
 .. code-block:: text
 

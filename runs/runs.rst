@@ -35,7 +35,7 @@ r15    agg_cluster  cts       ae6ce3e -51.1      -515.2    -241.8/-186 n/a      
 r16    agg_tile     eco       ae6ce3e 0.0        0.0       not read    n/a      7.8e5 not read    not read
 r17    agg_tile     signoff   ae6ce3e -68.4      -2,735    7.7 / -18.0 0        0     5,498.5     37,371
 r18    agg_cluster  groute    aa14c82 -72.6      -1,166.6  -274/-229.4 39,488   n/a   not read    76,164
-r19    agg_cluster  groute    2d62db2 -108.4     -2,893.6  -249/-203.2 0        64    10,767.4    78,990
+r19    agg_cluster  groute    2d62db2 -108.4     -2,893.6  -249/-203.2 0        68    10,767.4    78,990
 r20    agg_tile     signoff   2d62db2 -14.2      -503.2    27.5 / 6.6  0        0     5,507.0     37,486
 ====== ============ ========= ======= ========== ========= =========== ======== ===== =========== =========
 
@@ -55,7 +55,7 @@ count in the DRC column is the detailed router's. Run r17's TNS is sign-off's
 sum over the 234 missing endpoints. Run r18's slack is from its clock tree
 stage and its overflow from a global route stopped after 5 extra rounds. Run
 r19 is the cluster on its 450 um outline; its slack is from global route and
-its DRC count from detailed routing's 50th iteration, which had not ended when
+its DRC count from detailed routing's 57th iteration, which had not ended when
 it was recorded. Run
 r20 is a trial of two ECO rounds inside the kept guides on r17's routed tile,
 in a scratch folder, with the ECO stage as changed after commit 2d62db2; its

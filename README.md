@@ -42,8 +42,8 @@ has not been rebuilt with it, since the cluster of run r19 uses r17's views.
 The cluster's 360 um spine did not route (review case L13). At 450 um its
 global route has no overflow (run r19), and its pass-through nets are drawn as
 straight M5 wires, since the router found no access point on those tile pins.
-Its detailed route had not ended when this status was written (64 violations
-in the 50th of 64 iterations), so the cluster has no GDS, sign-off run, IR map
+Its detailed route had not ended when this status was written (68 violations
+in the 57th of 64 iterations), so the cluster has no GDS, sign-off run, IR map
 or flat timing yet. After global route its worst paths are the reset ports to
 the far tiles (-108.4 ps), ``wb_ready`` to the distributor (-103.5 ps), a
 distributor path (-97.6 ps), the pass-through outputs (-49.8 ps) and the
