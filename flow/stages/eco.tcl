@@ -95,11 +95,12 @@ report_stage ${output}_global_route
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
+set route(end_iter) 64
 if {[file exists flow/$flow(level)/route.tcl]} {
     source flow/$flow(level)/route.tcl
     before_detailed_route
 }
-detailed_route -output_drc $flow(reports)/$output.drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $flow(reports)/$output.drc.rpt -droute_end_iter $route(end_iter) -verbose 1
 if {[info procs after_detailed_route] ne ""} {
     after_detailed_route
 }
