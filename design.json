@@ -53,7 +53,8 @@
       "+test=fabric_reset",
       "+test=both_resets +verilator+rand+reset+2",
       "+test=overflow",
-      "+test=order"
+      "+test=order",
+      "+test=forecast"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,6 +19,7 @@ module agg_cluster_tb;
     localparam int FLAG_RANDOM_GAPS  = 49;
     localparam int FLAG_RANDOM_READY = 50;
     localparam int FLAG_RESET        = 51;
+    localparam int FLAG_TILE_RATE    = 52;
 
     localparam logic [3:0] TYPE_EDGE  = 4'h1;
     localparam logic [3:0] TYPE_FLUSH = 4'h2;
@@ -107,6 +108,11 @@ module agg_cluster_tb;
 
     function automatic int record_count(int batch, int tile);
         return int'(batch_memory[batch + 1][80 + 32 * tile +: 16]);
+    endfunction
+
+    // Least records a cycle for each tile's last pass, in hundredths
+    function automatic int batch_tile_rate(int batch);
+        return int'(batch_memory[batch + 1][63:56]);
     endfunction
 
     function automatic int batch_of_beat(int beat);
@@ -206,6 +212,8 @@ module agg_cluster_tb;
     // Checker
     int   check_batch = 0;
     int   received [TILES];
+    int   tile_first_record [TILES];
+    int   tile_last_record  [TILES];
     int   open_flushes = 0;
     logic wb_pending = 1'b0;
     logic [255:0] wb_pending_data = '0;
@@ -328,6 +336,10 @@ module agg_cluster_tb;
             fail($sformatf("batch %0d tile %0d dest %h: overflow expected %0d, got %0d",
                            check_batch, tile, slot[111:96], expected[112], slot[112]));
         end
+        if (received[tile] == 0) begin
+            tile_first_record[tile] = cycle;
+        end
+        tile_last_record[tile] = cycle;
         received[tile]++;
         batch_records[check_batch]++;
         if (first_record_cycle[check_batch] < 0) begin
@@ -336,7 +348,32 @@ module agg_cluster_tb;
         last_record_cycle[check_batch] = cycle;
     endfunction
 
+    // Each tile's last pass from its first to its last record
+    function automatic void check_tile_rates();
+        int  cycles;
+        real rate;
+        real least;
+
+        least = real'(batch_tile_rate(check_batch)) / 100.0;
+        for (int tile = 0; tile < TILES; tile++) begin
+            if (received[tile] < 16) begin
+                continue;
+            end
+            cycles = tile_last_record[tile] - tile_first_record[tile] + 1;
+            rate = real'(received[tile]) / real'(cycles);
+            $display("batch %0d tile %0d: last pass %0d records in %0d cycles, %0.3f a cycle",
+                     check_batch, tile, received[tile], cycles, rate);
+            if (rate < least) begin
+                fail($sformatf("batch %0d tile %0d: last pass at %0.3f records a cycle, below %0.2f",
+                               check_batch, tile, rate, least));
+            end
+        end
+    endfunction
+
     function automatic void check_end_of_batch();
+        if (batch_flag(check_batch, FLAG_TILE_RATE)) begin
+            check_tile_rates();
+        end
         for (int tile = 0; tile < TILES; tile++) begin
             if (received[tile] != record_count(check_batch, tile)) begin
                 fail($sformatf("batch %0d tile %0d: end beat after %0d of %0d records",

@@ -20,6 +20,12 @@ FLAG_DUAL = 1 << 0
 FLAG_RANDOM_GAPS = 1 << 1
 FLAG_RANDOM_READY = 1 << 2
 FLAG_RESET = 1 << 3
+FLAG_TILE_RATE = 1 << 4
+
+
+# Last-pass rate floor of every tile, in hundredths of a record a cycle
+def tile_rate(least):
+    return FLAG_TILE_RATE | round(100 * least) << 8
 
 TILE_SPAN = 8192
 
@@ -248,6 +254,64 @@ def long_leaf_queues(stream, shift=0):
     return queues
 
 
+# Three long runs per tile in the last pass. The run on the chosen leaf
+# holds the lowest keys, so every forecast read is for it. The runs on its
+# pair partner and on one leaf of another pair have upper key bytes that
+# differ from its own in the one bit given by steps, so a compare that
+# misreads that bit sends the forecast reads to a rival.
+def forecast_queues(stream, chosen, steps):
+    queues = []
+    for tile in range(model.TILES):
+        leaf = chosen(tile)
+        partner = leaf ^ 1
+        other = (leaf + 2 + 2 * (tile % 2)) % model.F
+        base = TILE_SPAN * tile
+        low = stream.random.sample(range(base, base + 256), 48)
+        lengths = {leaf: 48, partner: 24, other: 24}
+        keys = {leaf: low}
+        for rival, step in zip((partner, other), steps):
+            start = base + 256 * step
+            keys[rival] = stream.random.sample(range(start, start + 256), 24)
+        dests = []
+        for run in range(model.F * model.F):
+            owner = run // model.F
+            part = run % model.F
+            if owner in keys:
+                share = lengths[owner] // model.F
+                chunk = keys[owner][share * part:share * part + share]
+                dests += chunk + [chunk[-1]] * (2 * model.F - share)
+            else:
+                dests += [base + 3840 + 16 * owner + part] * (2 * model.F)
+        queues.append(dests)
+    return queues
+
+
+# Long runs on several leaves of each tile, with keys dealt at random from a
+# narrow span, so forecast reads for different leaves share the staging and
+# its entries are freed and taken again out of order
+def dealt_queues(stream, counts, span):
+    queues = []
+    for tile in range(model.TILES):
+        leaves = stream.random.sample(range(model.F), len(counts))
+        base = TILE_SPAN * tile
+        keys = stream.random.sample(range(base, base + span), sum(counts))
+        owned = {}
+        for leaf, count in zip(leaves, counts):
+            owned[leaf], keys = keys[:count], keys[count:]
+        dests = []
+        for run in range(model.F * model.F):
+            owner = run // model.F
+            part = run % model.F
+            if owner in owned:
+                share = -(-len(owned[owner]) // model.F)
+                chunk = owned[owner][share * part:share * part + share] or owned[owner][-1:]
+                dests += chunk + [chunk[-1]] * (2 * model.F - len(chunk))
+            else:
+                dests += [base + TILE_SPAN - 64 + owner] * (2 * model.F)
+        queues.append(dests)
+    return queues
+
+
 def run_backpressure():
     stream = Stream(14)
     stream.balanced(24, combine=False)
@@ -258,6 +322,22 @@ def run_backpressure():
     # Staging full of one leaf's forecast records while the writeback waits
     stream.packed(long_leaf_queues(stream))
     stream.flush(FLAG_RANDOM_READY)
+    return stream
+
+
+def run_forecast():
+    stream = Stream(303)
+
+    # Staging shared by four leaves, entries taken again out of order
+    stream.packed(dealt_queues(stream, (25, 25, 25, 25), 300))
+    stream.flush()
+
+    # A wrong forecast choice fills the staging with a rival run, and the
+    # long run then moves at the demand rate alone, well below the 0.85
+    # record a cycle of a whole last pass with FORECAST
+    for shift, steps in ((0, (16, 1)), (2, (8, 4)), (4, (1, 2))):
+        stream.packed(forecast_queues(stream, lambda tile: (tile + shift) % model.F, steps))
+        stream.flush(tile_rate(0.85))
     return stream
 
 
@@ -447,6 +527,7 @@ RUNS = {
     "both_resets": run_both_resets,
     "overflow": run_overflow,
     "order": run_order,
+    "forecast": run_forecast,
 }
 
 
