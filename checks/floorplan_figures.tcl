@@ -18,15 +18,17 @@ proc result {name ok detail} {
     if {!$ok} { incr ::failures }
 }
 
-# The furthest of the given stages in flow order, not the newest file,
-# since a fresh checkout leaves file dates without meaning
+# The newest database of the given stages
 proc latest {level stages variable} {
     if {[info exists ::env($variable)]} { return $::env($variable) }
+    set database ""
     foreach stage $stages {
         set path build/$level/$stage.odb
-        if {[file exists $path]} { return $path }
+        if {[file exists $path] && ($database eq "" || [file mtime $path] > [file mtime $database])} {
+            set database $path
+        }
     }
-    return ""
+    return $database
 }
 
 # Each level is read into its own database object, so both stay open.

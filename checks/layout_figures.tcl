@@ -51,14 +51,11 @@ if {[info exists ::env(LAYOUT_DB)]} {
     set database $::env(LAYOUT_DB)
     if {![file exists $database]} { fail "$level: database $database is missing" }
 } else {
-    # The furthest stage in flow order. File dates are not used, since a
-    # fresh checkout beside a kept build folder gives them no meaning.
     set database ""
     foreach stage $stages {
         set path build/$level/$stage.odb
-        if {[file exists $path]} {
+        if {[file exists $path] && ($database eq "" || [file mtime $path] > [file mtime $database])} {
             set database $path
-            break
         }
     }
     if {$database eq ""} { fail "$level: none of [join $stages {, }] in build/$level" }
@@ -73,6 +70,10 @@ if {[$block getName] ne $level} { fail "$database holds [$block getName], not $l
 set dbu [$block getDbUnitsPerMicron]
 
 puts "$level: [file rootname [file tail $database]] ($database)"
+set floorplan build/$level/2_floorplan.odb
+if {![info exists ::env(LAYOUT_DB)] && [file exists $floorplan] && [file mtime $floorplan] > [file mtime $database]} {
+    puts "note   $floorplan is newer, so these figures may predate the current floorplan"
+}
 
 # Standard cells: no macros, taps, fill or decap
 set cells {}
