@@ -6,8 +6,8 @@
 # edges under the abstract's full-area obstructions. Every pass-through
 # net joins pins that stand at one x (floorplan.tcl), so it is drawn
 # here as one straight M5 wire and kept out of the router as a special
-# net without guides. After detailed routing each becomes ordinary routing again, a wire
-# of the layer's own width down the pins' centre line.
+# net without guides. After detailed routing each becomes ordinary
+# routing again, as wide as its pins.
 
 proc passthrough_nets {} {
     set nets {}
@@ -65,25 +65,35 @@ proc passthrough_draw {} {
     puts "pass-through: $count nets drawn on M5"
 }
 
+# A wire of the layer's width down the pins' centre line, and a patch as
+# wide as the pins over its whole length: the pins are 32 nm wide and the
+# wire 24 nm, and their union must stay one rectangle (M5 takes
+# rectangles only; sign-off read 8,160 notches where they met).
+proc passthrough_wire {net layer} {
+    set width [$layer getWidth]
+    lassign [passthrough_span $net $layer] x0 x1 y0 y1
+    if {$x1 - $x0 < $width} {
+        error "route.tcl: [$net getName] pins are [expr {$x1 - $x0}] wide, below the M5 wire's $width"
+    }
+    set x   [expr {($x0 + $x1) / 2}]
+    set top [expr {$y1 - $width / 2}]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath $layer ROUTED
+    $encoder addPoint $x [expr {$y0 + $width / 2}]
+    $encoder addPoint $x $top
+    $encoder addRect [expr {$x0 - $x}] [expr {$y0 - $top}] [expr {$x1 - $x}] [expr {$y1 - $top}]
+    $encoder end
+}
+
 proc passthrough_release {} {
     set layer [[ord::get_db_tech] findLayer M5]
-    set width [$layer getWidth]
     set count 0
     foreach net [passthrough_nets] {
         if {![$net isSpecial]} continue
-        lassign [passthrough_span $net $layer] x0 x1 y0 y1
-        if {$x1 - $x0 < $width} {
-            error "route.tcl: [$net getName] pins are [expr {$x1 - $x0}] wide, below the M5 wire's $width"
-        }
         foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
         $net clearSpecial
-        set x [expr {($x0 + $x1) / 2}]
-        set encoder [odb::dbWireEncoder]
-        $encoder begin [odb::dbWire_create $net]
-        $encoder newPath $layer ROUTED
-        $encoder addPoint $x [expr {$y0 + $width / 2}]
-        $encoder addPoint $x [expr {$y1 - $width / 2}]
-        $encoder end
+        passthrough_wire $net $layer
         incr count
     }
     puts "pass-through: $count nets released as routing"
