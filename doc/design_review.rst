@@ -287,6 +287,19 @@ the checks of the reference and cycle models.
        usage.
      - the cluster global route run (r19)
 
+   * - L14
+     - The cluster's core grid leaves an M5 VDD strap 0.19 um from the left
+       tiles' spine edge, with the M6 VDD straps ending on it, beside the
+       tiles' M4 and M6 pins. The strap reaches no standard cell row. The
+       detailed route kept 81 violations in that strip after 20 iterations
+       (run r21, route A).
+     - high
+     - The cluster route stage removes the M5 straps and their vias within
+       0.76 um of a tile's spine-facing edge and cuts the M6 straps back
+       before detailed routing. The route then ended with 2 violations
+       (route B), both at one pin inside the tile abstract's obstruction.
+     - the routed cluster run (r21)
+
 2. Findings by run
 ==================
 
@@ -310,6 +323,7 @@ the placed and routed tile runs            B2, B3, L9, L11
 the first placed cluster run               B3, L7
 the cluster clock tree run                 L12
 the cluster global route run               L13
+the routed cluster run                     L14
 flat timing of the routed cluster          B4
 the cluster floorplan run                  L2
 the reset X check                          L10

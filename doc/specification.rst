@@ -677,7 +677,11 @@ at neither level, so the taps keep it small and the IR report gives an estimate
 of it. The tile grid has M1 and M2 rails and M5 and M6 strap pairs, with its pins
 on the M6 straps. The M5 pairs are 5.4 um apart. The M6 pairs are 5.6 um
 apart, from 0.6 um inside the core's bottom edge to 0.6 um inside its top edge,
-so that no row is fed from one side only. The SRAMs join the spine grid through a macro grid on M4 and M5.
+so that no row is fed from one side only. The SRAMs join the spine grid
+through a macro grid on M4 and M5. The spine grid keeps no M5 strap within
+0.76 um of a tile's spine edge, where the tile's M4 and M6 pins are reached,
+and its M6 straps stop at that distance. The route stage removes them there
+before detailed routing.
 
 The limit of 3% per rail at 1.25 times the peak power is 2.4% at the simulated
 power. The split between the levels is listed below.
@@ -712,7 +716,9 @@ Ports         Clock period     Outside       Inside after 28 ps uncertainty
 
 The scan ports carry nothing in ``func`` and get 50 ps outside the cluster
 there, since the shift mode times them at 10 ns with 2 ns outside. Every cluster port
-is registered next to its pin. The tile's own constraints
+is registered next to its pin, except the two resets, which run to each tile's
+reset pipeline, and the pass-through bus, which runs straight to the tile pins
+(review case L12). The tile's own constraints
 give each core port 60% of the period outside the tile (566 ps), which leaves
 349 ps after uncertainty for the flop next to the pin. Flat timing across both
 levels holds the split.

@@ -128,6 +128,7 @@ holds little logic.
 ======================
 
 When this record was written, detailed routing had not ended, so the cluster
-had no routed database, GDS, sign-off run, IR map or flat timing. The scan
+had no routed database, GDS, sign-off run, IR map or flat timing. The stop
+ended that route; run r21 routes the same global route database again. The scan
 shift check passed on the clock tree database (44 chains, 55,690 flops with
 the tiles') and the reset X check passed at the cluster.

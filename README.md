@@ -11,10 +11,10 @@ records on a 256-bit writeback port. The design is hardened at two levels:
 `agg_tile`, placed eight times, and the top level `agg_cluster`, which holds the
 tiles, eight `fakeram_256x128` macros and the shared logic.
 
-![Cluster after global route: tiles in two columns, SRAMs and shared logic in the spine](runs/pictures/agg_cluster_groute_r19.png)
+![Routed cluster: tiles in two columns, SRAMs and shared logic in the spine](runs/pictures/agg_cluster_finish_r21.png)
 
-The picture is the cluster of run r19 after global route (450 x 360 um),
-drawn by `make pictures` (flow/lib/picture.tcl) and reduced by
+The picture is the routed cluster of run r21 (450 x 360 um), cells and macros
+without wiring, drawn by flow/lib/picture.tcl and reduced by
 flow/lib/shrink_png.py. The distributor fills the spine between the SRAM
 columns of row 0, and each spill controller sits between its tile and its
 SRAM.
@@ -37,42 +37,49 @@ sign-off traces metal and vias to the cells' pins) and DRC pass. The ECO stage
 now keeps the global route's guides and runs two rounds. On r17's routed
 database that took sign-off to -14.2 ps of setup (73 endpoints), +6.6 ps of
 hold, 28 slew misses, and a clock pin slew that passes (trial r20). The tile
-has not been rebuilt with it, since the cluster of run r19 uses r17's views.
+has not been rebuilt with it, since the cluster of runs r19 and r21 uses r17's views.
 
 The cluster's 360 um spine did not route (review case L13). At 450 um its
 global route has no overflow (run r19), and its pass-through nets are drawn as
-straight M5 wires, since the router found no access point on those tile pins.
-Its detailed route had not ended when this status was written (68 violations
-in the 57th of 64 iterations), so the cluster has no GDS, sign-off run, IR map
-or flat timing yet. After global route its worst paths are the reset ports to
-the far tiles (-108.4 ps), ``wb_ready`` to the distributor (-103.5 ps), a
-distributor path (-97.6 ps), the pass-through outputs (-49.8 ps) and the
-pass-through inputs' hold at FF (-203.2 ps, review case L12). signoff/pending
-lists every open sign-off item with its figure.
+straight M5 wires as wide as their pins, since the router found no access
+point on those tile pins. With the grid's strap ends trimmed at the tiles' pin
+edge (review case L14), its detailed route ended with 2 violations, one short
+at a tile pin inside the tile abstract's obstruction, and it is streamed to GDS
+(run r21). Its full sign-off is SIGNOFF FAIL with 23 checks passed, every
+failure now on the pending list: setup -132.9 ps at SS (a gated head register
+into the distributor, ``core_rst_n`` to the far tiles -116.7 ps, ``wb_ready``
+-89.6 ps), pass-through outputs -82.4 ps, the pass-through inputs' hold
+-229.6 ps at FF (review case L12), 329 slew misses, clock pin slew at TT and
+port skew on 2 registers, and the one short in LVS. DRC passes on the windows
+it draws, and static IR drop passes (1.24% VDD, 1.19% VSS, estimates).
+signoff/pending lists every open sign-off item with its figure.
 
 Of the project's own checks, the scan shift simulation passes at the tile
-(five chains, 5,899 flops) and at the cluster's clock tree database of run r19
-(44 chains, 55,690 flops with the tiles'). Its flop models now switch 1 ns
-after the clock, which removed a zero-delay race that had read chain 41 one
-flop short. The reset X check passes at both levels. The clock tree check
-reads 86.6 ps of spread at SS at the cluster's tree (placement estimates).
+(five chains, 5,899 flops) and at the routed cluster (44 chains, 55,690 flops
+with the tiles'), and the reset X check passes at both levels. Flat timing
+across both levels fails: setup -297.2 ps at SS and hold -72.7 ps at SS and
+-59.3 ps at FF, since the cluster tree was balanced to the tile's latency at
+its clock tree stage (219.4 ps) while the routed tile's registers average
+254.1 ps with 80 ps of spread (review case B4). The floorplan figures fail on
+the tile utilization and on the 56 um gaps between each tile and its SRAM,
+which the check holds to the 10 um of the channels between tiles (2.028 um).
 
 The targets against the measured results are listed below. Each figure names
 the run that made it (runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS | 943 ps | tile -68.4 ps in sign-off (r17), -14.2 ps with the two-round ECO (trial r20); cluster -108.4 ps after global route (r19) | r17, r20, r19 |
-| Fabric clock | 833 ps | met in the tile's sign-off; cluster pass-through outputs -49.8 ps and inputs' hold -203.2 ps at FF after global route (review case L12) | r17, r19 |
+| Core clock, SS | 943 ps | tile -68.4 ps in sign-off (r17), -14.2 ps with the two-round ECO (trial r20); cluster -132.9 ps in sign-off, -297.2 ps in flat timing | r17, r20, r21 |
+| Fabric clock | 833 ps | met in the tile's sign-off; cluster pass-through outputs -82.4 ps and inputs' hold -229.6 ps at FF (review case L12) | r17, r21 |
 | Setup / hold uncertainty | 28 / 8 ps | applied in every flow and sign-off SDC | |
 | Cluster throughput | 16 edges a cycle | 16.000 in the steady window (bench `peak`) | bench |
 | Tile utilization, routed | 52% | 57.6% (open) | r17 |
-| Placed instances | about 215,000 | tile 37,371 routed, cluster 78,990 after global route, about 378,000 in all (open) | r17, r19 |
+| Placed instances | about 215,000 | tile 37,371 routed, cluster 78,990 routed, about 378,000 in all (open) | r17, r21 |
 | Top-level cells (synthesis) | at most 45,000 | 38,920 mapped (r03) | r03 |
-| SLVT share | at most 32% | tile 6.1% routed, cluster 8.0% after global route | r17, r19 |
+| SLVT share | at most 32% | tile 6.1%, cluster 8.0%, 6.4% flat | r17, r21 |
 | Line and branch coverage | 90% | 100% and 100% at both levels (signoff coverage) | bench |
-| Static IR drop, per rail | 2.4% at simulated power (0.4% tile, 2.0% cluster) | tile 0.42% VDD (open), VSS passes; cluster not run | r17 |
-| Port budgets | edge 425, writeback 470, fabric 330 ps | cluster after global route: reset ports -108.4 ps, `wb_ready` -103.5 ps, pass-through outputs -49.8 ps, inputs' hold -203.2 ps | r19 |
+| Static IR drop, per rail | 2.4% at simulated power (0.4% tile, 2.0% cluster) | tile 0.42% VDD (open), VSS passes; cluster 1.24% VDD, 1.19% VSS (estimates) | r17, r21 |
+| Port budgets | edge 425, writeback 470, fabric 330 ps | cluster sign-off: `core_rst_n` -116.7 ps, `wb_ready` -89.6 ps, pass-through outputs -82.4 ps, inputs' hold -229.6 ps at FF | r21 |
 
 ## Build and test
 
@@ -87,7 +94,7 @@ document check.
 | `make test` | the landing checks: reference model tests, document check, bench, mutants and coverage at both levels, the tile through global placement, the floorplan check and early sign-off at both levels; ends with a pass/fail count |
 | `make place LEVEL=agg_tile` | one stage of the flow (`synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco`, `finish`, `abstract`) for one level; the ECO stage runs two rounds on the routed database ahead of fill and extraction |
 | `make checks` | the project's own checks: scan shift, reset X, flat timing, clock trees per corner, floorplan and layout figures, IR map, tile M6 drop estimate |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level and `make checks`; its run time goes to build/signoff_runtime.txt (not yet run end to end) |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level and `make checks`; its run time goes to build/signoff_runtime.txt (not yet run end to end; the recorded stage times add up to about 5.5 hours at 8 threads) |
 
 ## Repository
 
