@@ -160,12 +160,21 @@ floorplan_figures.tcl           FAIL    tile to SRAM gap 56.1 to 56.2 um against
                                         tile utilization 57.6% (r17)
 =============================== ======= =================================================
 
-Flat timing (the sign-off netlists and SPEF of r17 and r21) reads paths from
-the spine into the tiles with the tile's registers up to 215.6 ps ahead of
-the spine's, and from the tiles into the spine up to 165 ps behind. The
-cluster tree was balanced to the tile latency of the tile's clock tree stage
-(219.4 ps at SS), while the routed tile's registers average 254.1 ps with
-80.3 ps of spread (checks/clock_trees.tcl on r17's final database). The
+Flat timing (the sign-off netlists and SPEF of r17 and r21) agrees with
+sign-off on the core clock's setup (-132.9 ps) and differs in two places. Its
+worst setup (-297.2 ps) runs from ``fabric_rst_n`` to tile 7's reset stage
+through about 25 delay buffers, 17 of them at the cluster: flat timing counts
+the fabric port budget from the tiles' fabric registers (301.5 ps), while the
+cluster's own view, with no fabric register, counts it from the clock port,
+so the cluster's hold repair padded that input. Its worst hold runs from the
+tiles' ``pop_report`` registers to the spill controllers' ``pop_q``, launched
+at 296.7 ps and captured at 425.7 ps at FF (-59.3 ps). The cluster's
+sign-off, which times the tiles by their views, reads no register hold below
+-17.5 ps at FF, so the two differ by at least 40 ps there. That is not traced.
+The routed tile's registers average 254.1 ps at SS with 80.3 ps of spread
+(checks/clock_trees.tcl on r17's final database), against 219.4 ps and
+24.6 ps at its clock tree stage, whose figure the cluster tree was built to.
+The
 clock tree check of the cluster was read on route A's database; both routes
 share the tree. The floorplan check's 10 um bound comes from the
 specification's channels between tiles, and it applies it to the tile-SRAM
@@ -177,7 +186,8 @@ gaps as well, which the 450 um outline widened.
 The cluster is not signed off. Its pending rows name the open items. The next
 runs should rebuild the tile with its abstract written without
 ``-bloat_occupied_layers`` and a wider reset window, balance the cluster tree
-to the routed tile's latency and the gated branches to the ungated ones, give
+to the routed tile's latency and the gated branches to the ungated ones,
+trace the tile views' hold arcs against flat timing, give
 the pass-through ports a register or delay cells at the cluster's edges
 (review case L12), and add an ECO round at the cluster for slew and hold.
 ``make signoff`` was not run end to end. The recorded stage times of the tile (r17,

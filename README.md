@@ -57,10 +57,16 @@ signoff/pending lists every open sign-off item with its figure.
 Of the project's own checks, the scan shift simulation passes at the tile
 (five chains, 5,899 flops) and at the routed cluster (44 chains, 55,690 flops
 with the tiles'), and the reset X check passes at both levels. Flat timing
-across both levels fails: setup -297.2 ps at SS and hold -72.7 ps at SS and
--59.3 ps at FF, since the cluster tree was balanced to the tile's latency at
-its clock tree stage (219.4 ps) while the routed tile's registers average
-254.1 ps with 80 ps of spread (review case B4). The floorplan figures fail on
+across both levels fails. Its worst setup (-297.2 ps at SS) runs from
+``fabric_rst_n`` to a tile's reset stage through about 25 delay buffers:
+flat timing counts the fabric port budget from the tiles' fabric registers,
+while the cluster's own view, which has no fabric register, counts it from the
+clock port, and the cluster's hold repair padded that input. Its worst hold
+(-72.7 ps at SS, -59.3 ps at FF) runs from the tiles' ``pop_report`` registers
+to the spill controllers, an early tile register against a late spine register
+(129 ps apart at FF). The cluster's sign-off, which times the tiles by their
+views, reads no register hold below -17.5 ps at FF, so the two differ by at
+least 40 ps on these paths; that is not traced yet (review case B4). The floorplan figures fail on
 the tile utilization and on the 56 um gaps between each tile and its SRAM,
 which the check holds to the 10 um of the channels between tiles (2.028 um).
 
