@@ -171,12 +171,14 @@ tiles' ``pop_report`` registers to the spill controllers' ``pop_q``, launched
 at 296.7 ps and captured at 425.7 ps at FF (-59.3 ps). The cluster's
 sign-off, which times the tiles by their views, reads no register hold below
 -17.5 ps at FF, so the two differ by at least 40 ps there. That is not traced.
-The routed tile's registers average 254.1 ps at SS with 80.3 ps of spread
-(checks/clock_trees.tcl on r17's final database), against 219.4 ps and
-24.6 ps at its clock tree stage, whose figure the cluster tree was built to.
-The
-clock tree check of the cluster was read on route A's database; both routes
-share the tree. The floorplan check's 10 um bound comes from the
+The tile's mean register latency behind its clock pin at SS is 214.8 ps on
+the routed database as its views are written (no driver on the clock port)
+and was 219.4 ps at its clock tree stage, the figure the cluster tree was
+built to. Its registers spread over 80.3 ps at SS on the routed database
+(checks/clock_trees.tcl, with the tile's port driver), against 24.6 ps at
+the tree stage, so the boundary paths see the tile's spread rather than a
+shifted mean. The clock tree check of the cluster was read on route A's
+database; both routes share the tree. The floorplan check's 10 um bound comes from the
 specification's channels between tiles, and it applies it to the tile-SRAM
 gaps as well, which the 450 um outline widened.
 
@@ -185,8 +187,8 @@ gaps as well, which the 450 um outline widened.
 
 The cluster is not signed off. Its pending rows name the open items. The next
 runs should rebuild the tile with its abstract written without
-``-bloat_occupied_layers`` and a wider reset window, balance the cluster tree
-to the routed tile's latency and the gated branches to the ungated ones,
+``-bloat_occupied_layers`` and a wider reset window, narrow the routed tile's
+register spread and balance the cluster's gated branches to the ungated ones,
 trace the tile views' hold arcs against flat timing, give
 the pass-through ports a register or delay cells at the cluster's edges
 (review case L12), and add an ECO round at the cluster for slew and hold.
