@@ -169,8 +169,10 @@ cluster's own view, with no fabric register, counts it from the clock port,
 so the cluster's hold repair padded that input. Its worst hold runs from the
 tiles' ``pop_report`` registers to the spill controllers' ``pop_q``, launched
 at 296.7 ps and captured at 425.7 ps at FF (-59.3 ps). The cluster's
-sign-off, which times the tiles by their views, reads no register hold below
--17.5 ps at FF, so the two differ by at least 40 ps there. That is not traced.
+sign-off reads the same path with 66 ps to spare: the tile's FF view gives
+``rfq_pop[5]`` 274 ps after the tile's clock pin, where the flat path takes
+167 ps. The views carry one arc a pin, the longest internal path, so hold at
+the tile's outputs is seen by flat timing alone.
 The tile's mean register latency behind its clock pin at SS is 214.8 ps on
 the routed database as its views are written (no driver on the clock port)
 and was 219.4 ps at its clock tree stage, the figure the cluster tree was
@@ -189,7 +191,7 @@ The cluster is not signed off. Its pending rows name the open items. The next
 runs should rebuild the tile with its abstract written without
 ``-bloat_occupied_layers`` and a wider reset window, narrow the routed tile's
 register spread and balance the cluster's gated branches to the ungated ones,
-trace the tile views' hold arcs against flat timing, give
+hold the tile outputs to a minimum delay that covers the cluster's skew, give
 the pass-through ports a register or delay cells at the cluster's edges
 (review case L12), and add an ECO round at the cluster for slew and hold.
 ``make signoff`` was not run end to end. The recorded stage times of the tile (r17,

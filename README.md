@@ -64,9 +64,11 @@ while the cluster's own view, which has no fabric register, counts it from the
 clock port, and the cluster's hold repair padded that input. Its worst hold
 (-72.7 ps at SS, -59.3 ps at FF) runs from the tiles' ``pop_report`` registers
 to the spill controllers, an early tile register against a late spine register
-(129 ps apart at FF). The cluster's sign-off, which times the tiles by their
-views, reads no register hold below -17.5 ps at FF, so the two differ by at
-least 40 ps on these paths; that is not traced yet (review case B4). The floorplan figures fail on
+(129 ps apart at FF). The cluster's sign-off times the tiles by their views,
+which carry one arc a pin, the longest: the FF view gives ``rfq_pop[5]``
+274 ps after the tile's clock pin where the flat path takes 167 ps, so the
+cluster's sign-off reads that path with 66 ps of hold to spare. Hold at the
+tile outputs is seen by flat timing alone (review case B4). The floorplan figures fail on
 the tile utilization and on the 56 um gaps between each tile and its SRAM,
 which the check holds to the 10 um of the channels between tiles (2.028 um).
 
