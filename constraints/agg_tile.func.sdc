@@ -37,7 +37,7 @@ set_case_analysis 0 [get_ports scan_en]
 # ----------------------------------------------------------------------
 # Port drive and load
 # ----------------------------------------------------------------------
-set core_inputs    [get_ports {core_rst_n ing_valid ing_count* ing_flush ing_data* spl_ready res_ready rfd_* cfg_width* scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set core_inputs    [get_ports {ing_valid ing_count* ing_flush ing_data* spl_ready res_ready rfd_* cfg_width* scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set core_outputs   [get_ports {ing_ready spl_valid spl_end spl_data* res_valid res_end res_data* rfq_pop* scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set fabric_inputs  [get_ports {fabric_rst_n fbn_data* scan_in[4]}]
 set fabric_outputs [get_ports {fbs_data* scan_out[4]}]
@@ -60,6 +60,11 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set_input_delay  {*}$core_outside -max 566 $core_inputs
 set_input_delay  {*}$core_outside -min 0   $core_inputs
+
+# The reset crosses the cluster unregistered to the far tiles, and the
+# tile's reset pipeline takes it at the pin, so it gets 720 ps outside.
+set_input_delay  {*}$core_outside -max 720 [get_ports core_rst_n]
+set_input_delay  {*}$core_outside -min 0   [get_ports core_rst_n]
 set_output_delay {*}$core_outside -max 566 $core_outputs
 set_output_delay {*}$core_outside -min 0   $core_outputs
 set_input_delay  {*}$core_outside -max 566 [get_ports scan_en]

@@ -720,7 +720,10 @@ is registered next to its pin, except the two resets, which run to each tile's
 reset pipeline, and the pass-through bus, which runs straight to the tile pins
 (review case L12). The tile's own constraints
 give each core port 60% of the period outside the tile (566 ps), which leaves
-349 ps after uncertainty for the flop next to the pin. Flat timing across both
+349 ps after uncertainty for the flop next to the pin. ``core_rst_n`` gets
+720 ps outside the tile, since it crosses the cluster to the far tiles without
+a register (298 ps from the port to the farthest tile pin in run r21), and the
+tile's reset pipeline takes it at the pin. Flat timing across both
 levels holds the split.
 
 Three loops bound the period. The merge node compares, combines and pops in

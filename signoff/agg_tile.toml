@@ -30,12 +30,19 @@ sdc  = ["constraints/agg_tile.shift.sdc"]
 # Tile core ports get 60% of the core period outside the tile, chains
 # 0 to 3 included
 [[timing.port]]
-name      = ["ing_*", "spl_*", "res_*", "rfq_*", "rfd_*", "cfg_*", "core_rst_n",
+name      = ["ing_*", "spl_*", "res_*", "rfq_*", "rfd_*", "cfg_*",
              "scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]",
              "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
 modes     = ["func"]
 input_ns  = [0.0, 0.566]
 output_ns = [0.0, 0.566]
+
+# The reset crosses the cluster unregistered to the far tiles
+[[timing.port]]
+name      = ["core_rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.720]
+output_ns = [0.0, 0.720]
 
 # Pass-through ports get 60% of the fabric period outside the tile,
 # chain 4 included

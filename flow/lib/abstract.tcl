@@ -34,6 +34,10 @@ if {$source eq "6_finish"} {
 
 write_timing_model -library_name $design(top)_$corner -cell_name $design(top) \
     $flow(build)/$design(top)_$corner.lib
+# Obstructions follow the tile's shapes, so that the cluster's router
+# reaches the edge pins: with the occupied layers bloated over the whole
+# tile it found no access point on the pass-through pins (DRT-0073) and
+# left a short at a spine-edge pin (run r21).
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $flow(build)/$design(top).lef
+    write_abstract_lef $flow(build)/$design(top).lef
 }
