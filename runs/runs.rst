@@ -38,6 +38,7 @@ r18    agg_cluster  groute    aa14c82 -72.6      -1,166.6  -274/-229.4 39,488   
 r19    agg_cluster  groute    2d62db2 -108.4     -2,893.6  -249/-203.2 0        68    10,767.4    78,990
 r20    agg_tile     signoff   2d62db2 -14.2      -503.2    27.5 / 6.6  0        0     5,507.0     37,486
 r21    agg_cluster  signoff   154cfad -132.9     -14,320   -277/-229.6 0        2     10,767.4    78,990
+r22    agg_tile     signoff   f2ae75b -21.9      -157.9    21.9 / 3.2  0        0     5,467.9     38,147
 ====== ============ ========= ======= ========== ========= =========== ======== ===== =========== =========
 
 Run r03 is a synthesis-only count of the top's own logic (tiles as black boxes,
@@ -62,7 +63,9 @@ r20 is a trial of two ECO rounds inside the kept guides on r17's routed tile,
 in a scratch folder, with the ECO stage as changed after commit 2d62db2; its
 hold at SS is the flow's. Run r21 is the cluster's detailed route from r19's
 global route with the tile-edge straps trimmed (route B), its GDS and its full
-sign-off; its area is the flow's count.
+sign-off; its area is the flow's count. Run r22 rebuilds the tile from
+synthesis with the committed flow in a scratch folder; its hold at SS is the
+flow's.
 
 2. Records
 ==========
@@ -88,4 +91,5 @@ r18      r18-cluster-global-route.rst       spine floorplan to be reworked aroun
 r19      r19-cluster-routed.rst             cluster 450 um wide, pass-through wires drawn
 r20      r20-tile-eco-guides.rst            ECO keeps the guides and runs two rounds
 r21      r21-cluster-signoff.rst            strap ends trimmed at the tiles' pin edge, wires as wide as pins
+r22      r22-tile-rebuilt.rst               tile views to be rebuilt from the committed flow
 ======== ================================== ==============================================

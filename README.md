@@ -38,6 +38,11 @@ now keeps the global route's guides and runs two rounds. On r17's routed
 database that took sign-off to -14.2 ps of setup (73 endpoints), +6.6 ps of
 hold, 28 slew misses, and a clock pin slew that passes (trial r20). The tile
 has not been rebuilt with it, since the cluster of runs r19 and r21 uses r17's views.
+A rebuild of the tile from synthesis with the committed flow (two ECO rounds,
+720 ps outside the tile for ``core_rst_n``, and an abstract whose obstructions
+follow the tile's shapes) reached sign-off setup -21.9 ps on 33 endpoints,
+hold +3.2 ps at FF, one pin 2.5 ps over the slew limit and IR drop 0.45%
+(trial r22); the cluster has not been rebuilt on it yet.
 
 The cluster's 360 um spine did not route (review case L13). At 450 um its
 global route has no overflow (run r19), and its pass-through nets are drawn as
@@ -77,7 +82,7 @@ the run that made it (runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS | 943 ps | tile -68.4 ps in sign-off (r17), -14.2 ps with the two-round ECO (trial r20); cluster -132.9 ps in sign-off, -297.2 ps in flat timing | r17, r20, r21 |
+| Core clock, SS | 943 ps | tile -68.4 ps in sign-off (r17), -21.9 ps rebuilt with the committed flow (trial r22); cluster -132.9 ps in sign-off, -297.2 ps in flat timing | r17, r22, r21 |
 | Fabric clock | 833 ps | met in the tile's sign-off; cluster pass-through outputs -82.4 ps and inputs' hold -229.6 ps at FF (review case L12) | r17, r21 |
 | Setup / hold uncertainty | 28 / 8 ps | applied in every flow and sign-off SDC | |
 | Cluster throughput | 16 edges a cycle | 16.000 in the steady window (bench `peak`) | bench |
