@@ -6,7 +6,7 @@ kit = "asap7"
 cells = 30000
 
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 1.75
 
 [routing]
 top_layer = "M7"
@@ -53,3 +53,7 @@ output_ns = [0.0, 0.330]
 [[goal]]
 figure = "bench_edges_per_cycle"
 min = 16.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 162000

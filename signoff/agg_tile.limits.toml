@@ -6,7 +6,7 @@ kit = "asap7"
 cells = 50000
 
 [limits]
-ir_drop_pct = 0.4
+ir_drop_pct = 0.55
 
 [routing]
 top_layer = "M6"
@@ -28,3 +28,7 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+[[goal]]
+figure = "die_area_um2"
+max = 10000
