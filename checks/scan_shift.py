@@ -249,8 +249,9 @@ def main():
     if level == "agg_tile":
         owners = {"agg_tile": (list(range(5)), tile_flops)}
     else:
-        owners = {f"u_tile{t}": ([5 * t + c for c in range(5)], tile_flops) for t in range(8)}
-        owners["agg_cluster"] = (list(range(40, 44)), cluster_flops)
+        # The cluster's fabric reset flop heads tile 0's fabric chain
+        owners = {f"u_tile{t}": ([5 * t + c for c in range(5)], tile_flops) for t in range(1, 8)}
+        owners["agg_cluster and u_tile0"] = (list(range(5)) + list(range(40, 44)), cluster_flops + tile_flops)
     for owner, (indices, flops) in owners.items():
         total = sum(lengths.get(index, 0) for index in indices)
         if total != flops:

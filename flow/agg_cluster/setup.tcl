@@ -41,7 +41,10 @@ set floorplan(macro_halo)   {1.0 2.7}                    ;# um, leaves no row in
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
-set scan(chains)       [dict create core_clk {40 41 42 43}]
+# The fabric reset register is the cluster's only fabric_clk flop. It
+# heads tile 0's fabric chain, so no scan port is added.
+set scan(chains)       [dict create core_clk {40 41 42 43} fabric_clk {4}]
+set scan(ahead)        [dict create 4 u_tile0]
 
 # ----------------------------------------------------------------------
 # Placement

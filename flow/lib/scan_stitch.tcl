@@ -114,6 +114,19 @@ dict for {clock entries} $domains {
             set previous [output_net [$flop findITerm QN] [$flop getName]_qn]
         }
 
+        # A chain that goes on into a block ends on that block's scan input
+        if {[dict exists $scan(ahead) $index]} {
+            set name [dict get $scan(ahead) $index]
+            set pin [[$block findInst $name] findITerm $scan(in)\[$index\]]
+            if {$pin eq "NULL" || [$pin getNet] ne $in_net} {
+                error "scan_stitch: $name/$scan(in)\[$index\] is not on port $scan(in)\[$index\]"
+            }
+            $pin disconnect
+            $pin connect $previous
+            puts [format "scan_stitch: chain %d on %s, %d flops ahead of %s" $index $clock [llength $chain] $name]
+            continue
+        }
+
         set out_port [$block findBTerm $scan(out)\[$index\]]
         set old [$out_port getNet]
         $out_port disconnect

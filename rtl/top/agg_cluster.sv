@@ -29,14 +29,28 @@ module agg_cluster (
     localparam int LEAVES = 6;
 
     // ==================================================================
-    // Core reset
+    // Resets
     // ==================================================================
 
+    // Each reset pin is registered once on its own clock before it fans
+    // out to the tiles, so that no reset path crosses the cluster
+    // unregistered. The cluster's own pipeline takes the same register,
+    // so the cluster and the tiles still assert on one edge.
+    logic core_rst_n_q;
+    logic fabric_rst_n_q;
     logic reset;
+
+    always_ff @(posedge core_clk) begin
+        core_rst_n_q <= core_rst_n;
+    end
+
+    always_ff @(posedge fabric_clk) begin
+        fabric_rst_n_q <= fabric_rst_n;
+    end
 
     agg_reset_pipe u_core_reset (
         .clk   (core_clk),
-        .rst_n (core_rst_n),
+        .rst_n (core_rst_n_q),
         .reset (reset)
     );
 
@@ -152,8 +166,8 @@ module agg_cluster (
     agg_tile u_tile0 (
         .core_clk     (core_clk),
         .fabric_clk   (fabric_clk),
-        .core_rst_n   (core_rst_n),
-        .fabric_rst_n (fabric_rst_n),
+        .core_rst_n   (core_rst_n_q),
+        .fabric_rst_n (fabric_rst_n_q),
         .ing_valid    (ing_valid[0]),
         .ing_ready    (ing_ready[0]),
         .ing_count    (ing_count[1:0]),
@@ -184,8 +198,8 @@ module agg_cluster (
     agg_tile u_tile1 (
         .core_clk     (core_clk),
         .fabric_clk   (fabric_clk),
-        .core_rst_n   (core_rst_n),
-        .fabric_rst_n (fabric_rst_n),
+        .core_rst_n   (core_rst_n_q),
+        .fabric_rst_n (fabric_rst_n_q),
         .ing_valid    (ing_valid[1]),
         .ing_ready    (ing_ready[1]),
         .ing_count    (ing_count[3:2]),
@@ -216,8 +230,8 @@ module agg_cluster (
     agg_tile u_tile2 (
         .core_clk     (core_clk),
         .fabric_clk   (fabric_clk),
-        .core_rst_n   (core_rst_n),
-        .fabric_rst_n (fabric_rst_n),
+        .core_rst_n   (core_rst_n_q),
+        .fabric_rst_n (fabric_rst_n_q),
         .ing_valid    (ing_valid[2]),
         .ing_ready    (ing_ready[2]),
         .ing_count    (ing_count[5:4]),
@@ -248,8 +262,8 @@ module agg_cluster (
     agg_tile u_tile3 (
         .core_clk     (core_clk),
         .fabric_clk   (fabric_clk),
-        .core_rst_n   (core_rst_n),
-        .fabric_rst_n (fabric_rst_n),
+        .core_rst_n   (core_rst_n_q),
+        .fabric_rst_n (fabric_rst_n_q),
         .ing_valid    (ing_valid[3]),
         .ing_ready    (ing_ready[3]),
         .ing_count    (ing_count[7:6]),
@@ -280,8 +294,8 @@ module agg_cluster (
     agg_tile u_tile4 (
         .core_clk     (core_clk),
         .fabric_clk   (fabric_clk),
-        .core_rst_n   (core_rst_n),
-        .fabric_rst_n (fabric_rst_n),
+        .core_rst_n   (core_rst_n_q),
+        .fabric_rst_n (fabric_rst_n_q),
         .ing_valid    (ing_valid[4]),
         .ing_ready    (ing_ready[4]),
         .ing_count    (ing_count[9:8]),
@@ -312,8 +326,8 @@ module agg_cluster (
     agg_tile u_tile5 (
         .core_clk     (core_clk),
         .fabric_clk   (fabric_clk),
-        .core_rst_n   (core_rst_n),
-        .fabric_rst_n (fabric_rst_n),
+        .core_rst_n   (core_rst_n_q),
+        .fabric_rst_n (fabric_rst_n_q),
         .ing_valid    (ing_valid[5]),
         .ing_ready    (ing_ready[5]),
         .ing_count    (ing_count[11:10]),
@@ -344,8 +358,8 @@ module agg_cluster (
     agg_tile u_tile6 (
         .core_clk     (core_clk),
         .fabric_clk   (fabric_clk),
-        .core_rst_n   (core_rst_n),
-        .fabric_rst_n (fabric_rst_n),
+        .core_rst_n   (core_rst_n_q),
+        .fabric_rst_n (fabric_rst_n_q),
         .ing_valid    (ing_valid[6]),
         .ing_ready    (ing_ready[6]),
         .ing_count    (ing_count[13:12]),
@@ -376,8 +390,8 @@ module agg_cluster (
     agg_tile u_tile7 (
         .core_clk     (core_clk),
         .fabric_clk   (fabric_clk),
-        .core_rst_n   (core_rst_n),
-        .fabric_rst_n (fabric_rst_n),
+        .core_rst_n   (core_rst_n_q),
+        .fabric_rst_n (fabric_rst_n_q),
         .ing_valid    (ing_valid[7]),
         .ing_ready    (ing_ready[7]),
         .ing_count    (ing_count[15:14]),
