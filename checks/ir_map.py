@@ -5,8 +5,10 @@
 # checks/ir_map.py LEVEL [RUN], RUN a sign-off folder (build/signoff/LEVEL)
 
 import csv
+import os
 import re
 import struct
+import subprocess
 import sys
 import zlib
 from pathlib import Path
@@ -19,9 +21,26 @@ ZOOM     = 4
 RAILS    = {"VDD": SUPPLY, "VSS": 0.0}
 COLUMNS  = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+TILE     = "agg_tile"
 
-ROOT  = Path(__file__).resolve().parent.parent
-LEVEL = sys.argv[1] if len(sys.argv) > 1 else ""
+ROOT = Path(__file__).resolve().parent.parent
+
+# Die and tile boxes of the database that sign-off analysed
+OUTLINES = r"""
+read_db $::env(OUTLINE_DB)
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set stream [open $::env(OUTLINE_OUT) w]
+set die    [$block getDieArea]
+puts $stream "die [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]"
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "agg_tile"} continue
+    set box [$inst getBBox]
+    puts $stream "tile [$inst getName] [$inst getOrient] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]"
+}
+puts $stream "done"
+close $stream
+"""
 
 
 def fail(message):
@@ -51,8 +70,8 @@ def read_cells(path):
     return cells
 
 
-# Drop of every supply terminal, as a share of the supply
-def read_rail(path, rail, cells):
+# Drop of every supply terminal of ir/RAIL.voltage.csv, in % of the supply
+def read_voltages(path, rail):
     if not path.is_file():
         fail(f"{path} is missing")
     nominal = RAILS[rail]
@@ -64,22 +83,64 @@ def read_rail(path, rail, cells):
             fail(f"{path}: header {header}, expected {COLUMNS}")
         for number, row in enumerate(rows, 2):
             try:
-                instance, _, _, x, y, volts = row
+                instance, terminal, _, x, y, volts = row
                 x, y, volts = float(x), float(y), float(volts)
             except ValueError:
                 fail(f"{path} line {number} cannot be read: {row}")
-            instance = instance.replace("\\", "")
-            if instance not in cells:
-                fail(f"{path} line {number}: {instance} is not in the power table, so the files are from different runs")
+            if terminal != rail:
+                fail(f"{path} line {number}: terminal {terminal} in the {rail} results")
             # A node beyond its rail, or halfway to the other one, means
             # that the run used another supply.
             drop = nominal - volts if nominal else volts
             if not -1e-6 < drop < SUPPLY / 2:
                 fail(f"{path} line {number}: {volts} V on {rail} is not a drop from {nominal} V")
-            points.append((instance, x, y, 100 * max(drop, 0.0) / SUPPLY))
+            points.append((instance.replace("\\", ""), x, y, 100 * max(drop, 0.0) / SUPPLY))
     if not points:
         fail(f"{path} holds no voltages")
     return points
+
+
+def read_rail(path, rail, cells):
+    points = read_voltages(path, rail)
+    for instance, _, _, _ in points:
+        if instance not in cells:
+            fail(f"{path}: {instance} is not in the power table, so the files are from different runs")
+    return points
+
+
+def read_outlines(database, work):
+    if not database.is_file():
+        fail(f"{database} is missing, so the tiles cannot be drawn")
+    work.mkdir(parents=True, exist_ok=True)
+    script = work / "outlines.tcl"
+    script.write_text(OUTLINES)
+    result = work / "outlines.txt"
+    result.unlink(missing_ok=True)
+    environment = dict(os.environ, OUTLINE_DB=str(database), OUTLINE_OUT=str(result))
+    try:
+        run = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "2", str(script)],
+                             capture_output=True, text=True, timeout=900, env=environment)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        fail(f"openroad on {database}: {error}")
+    lines = result.read_text().splitlines() if result.is_file() else []
+    if run.returncode != 0 or lines[-1:] != ["done"]:
+        fail(f"openroad could not read the outlines of {database}\n{run.stdout[-2000:]}{run.stderr[-2000:]}")
+    die = None
+    tiles = []
+    for line in lines[:-1]:
+        fields = line.split()
+        try:
+            if fields[0] == "die" and len(fields) == 5:
+                die = tuple(map(float, fields[1:]))
+            elif fields[0] == "tile" and len(fields) == 7:
+                tiles.append((fields[1], fields[2], *map(float, fields[3:])))
+            else:
+                raise ValueError
+        except (ValueError, IndexError):
+            fail(f"{result}: cannot read {line!r}")
+    if die is None or not tiles:
+        fail(f"{result}: no die area or no {TILE} instance")
+    return die, sorted(tiles)
 
 
 # ----------------------------------------------------------------------
@@ -88,6 +149,8 @@ def read_rail(path, rail, cells):
 RAMP = [(0.00, (48, 18, 120)), (0.25, (30, 110, 200)), (0.50, (40, 180, 120)),
         (0.75, (240, 200, 40)), (1.00, (220, 40, 30))]
 EMPTY = (40, 40, 40)
+WHITE = (255, 255, 255)
+BLACK = (0, 0, 0)
 
 
 def colour(share):
@@ -115,12 +178,13 @@ def write_png(path, pixels):
 
 # Each square holds the worst drop of the terminals inside it, drawn
 # ZOOM pixels wide. A bar on the right runs from no drop (bottom) to the
-# rail's worst (top), and a cross marks the worst load.
-def draw(path, points, worst):
-    x0 = min(point[1] for point in points)
-    y0 = min(point[2] for point in points)
-    x1 = max(point[1] for point in points)
-    y1 = max(point[2] for point in points)
+# rail's worst (top), and a cross marks the worst load. The cluster's
+# analysis ties each tile's pins to one supply node, so a tile is
+# hatched in the colour of that node and outlined in white.
+def draw(path, points, worst, die=None, tiles=()):
+    xs = [point[1] for point in points] + ([die[0], die[2]] if die else [])
+    ys = [point[2] for point in points] + ([die[1], die[3]] if die else [])
+    x0, x1, y0, y1 = min(xs), max(xs), min(ys), max(ys)
     step = max(x1 - x0, y1 - y0, 1.0) / SQUARES
     columns = int((x1 - x0) / step) + 1
     rows = int((y1 - y0) / step) + 1
@@ -132,69 +196,127 @@ def draw(path, points, worst):
             grid[row][column] = drop
 
     scale = worst[3] if worst[3] > 0 else 1.0
+    width = columns * ZOOM
     height = rows * ZOOM
-    pixels = []
+    image = []
     for row in range(rows):
         line = []
         for value in grid[row]:
             line += [EMPTY if value is None else colour(value / scale)] * ZOOM
-        for offset in range(ZOOM):
-            level = 1 - (row * ZOOM + offset) / max(height - 1, 1)
-            pixels.append(line + [(255, 255, 255)] * 8 + [colour(level)] * 16)
+        image += [list(line) for _ in range(ZOOM)]
 
-    row = (rows - 1 - int((worst[2] - y0) / step)) * ZOOM + ZOOM // 2
-    column = int((worst[1] - x0) / step) * ZOOM + ZOOM // 2
+    def pixel_x(x):
+        return min(max(int((x - x0) / step * ZOOM), 0), width - 1)
+
+    def pixel_y(y):
+        return min(max(height - 1 - int((y - y0) / step * ZOOM), 0), height - 1)
+
+    drops = {}
+    for name, _, _, drop in points:
+        drops[name] = max(drop, drops.get(name, 0.0))
+    for name, _, left, bottom, right, top in tiles:
+        fill = colour(drops[name] / scale) if name in drops else EMPTY
+        for row in range(pixel_y(top), pixel_y(bottom) + 1):
+            for column in range(pixel_x(left), pixel_x(right) + 1):
+                if row in (pixel_y(top), pixel_y(bottom)) or column in (pixel_x(left), pixel_x(right)):
+                    image[row][column] = WHITE
+                else:
+                    image[row][column] = EMPTY if (row + column) % 6 == 0 else fill
+
+    row = pixel_y(worst[2])
+    column = pixel_x(worst[1])
     for offset in range(-3 * ZOOM, 3 * ZOOM + 1):
-        if 0 <= row + offset < height:
-            pixels[row + offset][column] = (255, 255, 255)
-        if 0 <= column + offset < columns * ZOOM:
-            pixels[row][column + offset] = (255, 255, 255)
+        for dy, dx in ((offset, 0), (0, offset)):
+            if 0 <= row + dy < height and 0 <= column + dx < width:
+                image[row + dy][column + dx] = BLACK if abs(offset) <= 1 else WHITE
+
+    pixels = []
+    for index, line in enumerate(image):
+        level = 1 - index / max(height - 1, 1)
+        pixels.append(line + [WHITE] * 8 + [colour(level)] * 16)
     write_png(path, pixels)
     return step
 
 
 # ----------------------------------------------------------------------
+# Tables
+# ----------------------------------------------------------------------
+def rst_table(rail, loads, cells):
+    headings = ["Rank", "Instance", "Cell", "X (um)", "Y (um)", "Drop (mV)", "Drop (%)", f"At {MARGIN} times (%)"]
+    body = []
+    for rank, (name, x, y, drop) in enumerate(loads[:WORST], 1):
+        body.append([str(rank), f"``{name}``", f"``{cells[name]}``", f"{x:.2f}", f"{y:.2f}",
+                     f"{drop * SUPPLY * 10:.2f}", f"{drop:.3f}", f"{drop * MARGIN:.3f}"])
+    widths = [max(len(line[index]) for line in [headings] + body) for index in range(len(headings))]
+    rule = " ".join("=" * width for width in widths)
+
+    def format_line(line):
+        return " ".join(text.ljust(width) for text, width in zip(line, widths)).rstrip()
+
+    return [f"{rail}, the {min(WORST, len(loads))} worst instances:", "", rule, format_line(headings), rule] \
+        + [format_line(line) for line in body] + [rule, ""]
+
+
+# ----------------------------------------------------------------------
 # Rails
 # ----------------------------------------------------------------------
-if LEVEL not in ("agg_tile", "agg_cluster"):
-    fail("usage: checks/ir_map.py agg_tile|agg_cluster [RUN]")
-run = Path(sys.argv[2]) if len(sys.argv) > 2 else ROOT / "build" / "signoff" / LEVEL
-out = ROOT / "build" / "checks" / "ir_map" / LEVEL
-out.mkdir(parents=True, exist_ok=True)
+def main():
+    level = sys.argv[1] if len(sys.argv) > 1 else ""
+    if level not in ("agg_tile", "agg_cluster") or len(sys.argv) > 3:
+        fail("usage: checks/ir_map.py agg_tile|agg_cluster [RUN]")
+    run = Path(sys.argv[2]) if len(sys.argv) > 2 else ROOT / "build" / "signoff" / level
+    out = ROOT / "build" / "checks" / "ir_map" / level
+    out.mkdir(parents=True, exist_ok=True)
 
-cells = read_cells(run / "power" / "instances.tsv")
-lines = [f"{LEVEL}: static IR drop from {run}, in % of {SUPPLY} V"]
-for rail in RAILS:
-    points = read_rail(run / "ir" / f"{rail}.voltage.csv", rail, cells)
+    cells = read_cells(run / "power" / "instances.tsv")
+    rails = {rail: read_rail(run / "ir" / f"{rail}.voltage.csv", rail, cells) for rail in RAILS}
+    die, tiles = None, []
+    if level == "agg_cluster":
+        die, tiles = read_outlines(run / "layout" / "final.odb", out)
 
-    per_instance = {}
-    for point in points:
-        if point[0] not in per_instance or point[3] > per_instance[point[0]][3]:
-            per_instance[point[0]] = point
-    loads = [point for name, point in per_instance.items() if not PHYSICAL.match(cells[name])]
-    if not loads:
-        fail(f"{rail}: no logic cell or macro among the voltages")
-    loads.sort(key=lambda point: point[3], reverse=True)
-    worst = loads[0]
+    lines = [f"{level}: static IR drop from {run}, in % of {SUPPLY} V"]
+    tables = []
+    for rail, points in rails.items():
+        per_instance = {}
+        for point in points:
+            if point[0] not in per_instance or point[3] > per_instance[point[0]][3]:
+                per_instance[point[0]] = point
+        loads = [point for name, point in per_instance.items() if not PHYSICAL.match(cells[name])]
+        if not loads:
+            fail(f"{rail}: no logic cell or macro among the voltages")
+        loads.sort(key=lambda point: point[3], reverse=True)
+        worst = loads[0]
+        for name, *_ in tiles:
+            if name not in per_instance:
+                fail(f"{rail}: tile {name} of the layout has no voltage")
 
-    image = out / f"{rail}.png"
-    step = draw(image, points, worst)
+        image = out / f"{rail}.png"
+        step = draw(image, points, worst, die, tiles)
 
-    lines.append("")
-    lines.append(f"{rail}  worst {worst[3]:.3f}% ({worst[3] * SUPPLY * 10:.2f} mV) at {worst[0]}, "
-                 f"{worst[3] * MARGIN:.3f}% at {MARGIN} times the power")
-    lines.append(f"{rail}  {len(points)} terminals, {len(loads)} loads; map {image}, "
-                 f"{step:.2f} um squares, 0 to {worst[3]:.3f}% from blue to red")
+        lines.append("")
+        lines.append(f"{rail}  worst {worst[3]:.3f}% ({worst[3] * SUPPLY * 10:.2f} mV) at {worst[0]}, "
+                     f"{worst[3] * MARGIN:.3f}% at {MARGIN} times the power")
+        lines.append(f"{rail}  {len(points)} terminals, {len(loads)} loads; map {image}, "
+                     f"{step:.2f} um squares, 0 to {worst[3]:.3f}% from blue to red")
 
-    tiles = sorted((point for point in loads if cells[point[0]] == "agg_tile"), key=lambda point: point[0])
-    for name, x, y, drop in tiles:
-        lines.append(f"{rail}  tile {name:<10} {drop:7.3f}% at ({x:.2f}, {y:.2f})")
+        for name, x, y, drop in sorted((point for point in loads if cells[point[0]] == TILE), key=lambda point: point[0]):
+            lines.append(f"{rail}  tile {name:<10} {drop:7.3f}% at ({x:.2f}, {y:.2f})")
 
-    lines.append(f"{rail}  {'rank':>4}  {'drop':>8}  {'x':>8}  {'y':>8}  {'cell':<28} instance")
-    for rank, (name, x, y, drop) in enumerate(loads[:WORST], 1):
-        lines.append(f"{rail}  {rank:4d}  {drop:7.3f}%  {x:8.2f}  {y:8.2f}  {cells[name]:<28} {name}")
+        lines.append(f"{rail}  {'rank':>4}  {'drop':>8}  {'x':>8}  {'y':>8}  {'cell':<28} instance")
+        for rank, (name, x, y, drop) in enumerate(loads[:WORST], 1):
+            lines.append(f"{rail}  {rank:4d}  {drop:7.3f}%  {x:8.2f}  {y:8.2f}  {cells[name]:<28} {name}")
+        tables += rst_table(rail, loads, cells)
 
-report = out / "ir_map.txt"
-report.write_text("\n".join(lines) + "\n")
-print("\n".join(lines))
-print(f"ir_map: {LEVEL}, written to {out}")
+    if tiles:
+        lines.append("")
+        lines.append("tiles drawn: " + ", ".join(f"{name} {orient} ({left:.2f}, {bottom:.2f})"
+                                                 for name, orient, left, bottom, _, _ in tiles))
+
+    (out / "ir_map.txt").write_text("\n".join(lines) + "\n")
+    (out / "worst.rst").write_text("\n".join(tables))
+    print("\n".join(lines))
+    print(f"ir_map: {level}, written to {out}")
+
+
+if __name__ == "__main__":
+    main()

@@ -664,41 +664,117 @@ at FF. That is listed in the design review (case L12).
 
 The bumps are 45 um apart in a checkerboard. Bump (``i``, ``j``) is centred at
 (22.5 + 45 ``i``, 22.5 + 45 ``j``) um from the cluster's lower-left corner and
-is on VDD where ``i`` + ``j`` is even, which gives 32 VDD and 32 VSS bumps.
+is on VDD where ``i`` + ``j`` is even, which gives 40 VDD and 40 VSS bumps
+over the 450 x 360 um cluster.
 Each bump column carries a VDD and a VSS strap on M9 side by side within the
 bump footprint, and each bump row carries the same pair on M8, so each bump
 lands on a strap of its own net. Further M8 and M9 pairs run halfway between
 the bump rows and columns. The platform gives M8 and M9 no resistance, so the
 flow sets it from the extraction rules.
 
-M7 straps join the M8 grid to the tile M6 pins and to the spine's M6 straps, at
-most 10 um apart over the tiles. The tile's M6 drop between two taps is counted
-at neither level, so the taps keep it small and the IR report gives an estimate
-of it. The tile grid has M1 and M2 rails and M5 and M6 strap pairs, with its pins
-on the M6 straps. The M5 pairs are 5.4 um apart. The M6 pairs are 5.6 um
-apart, from 0.6 um inside the core's bottom edge to 0.6 um inside its top edge,
-so that no row is fed from one side only. The SRAMs join the spine grid
-through a macro grid on M4 and M5. The spine grid keeps no M5 strap within
-0.76 um of a tile's spine edge, where the tile's M4 and M6 pins are reached,
-and its M6 straps stop at that distance. The route stage removes them there
-before detailed routing.
+M7 straps join the M8 grid to the tile M6 pins and to the spine's M6 straps.
+The straps of each net are 9 um apart over the tiles, which keeps the tile's
+M6 drop between two taps within its share below. The tile grid has M1 and M2
+rails and M5 and M6 strap pairs, with its pins on the M6 straps. The M5 pairs
+are 5.4 um apart. The M6 pairs are 5.6 um apart, from 0.6 um inside the
+core's bottom edge to 0.6 um inside its top edge, so that no row is fed from
+one side only. The SRAMs join the spine grid through a macro grid on M4 and
+M5. The spine grid keeps no M5 strap within 0.76 um of a tile's spine edge,
+where the tile's M4 and M6 pins are reached, and its M6 straps stop at that
+distance. The grid script removes them there once pdngen has built the
+grid.
+
+9.1 Drop budget
+---------------
 
 The limit of 3% per rail at 1.25 times the peak power is 2.4% at the simulated
-power. The split between the levels is listed below.
+power, since a static drop is proportional to the current. At every tile
+instance the drops of the two levels add, and so does a third term that
+neither level's analysis sees: the drop along the tile's M6 straps between two
+of the cluster's M7 taps. The tile's sign-off feeds the tile at its M6 pins as
+ideal sources, and the cluster's ties all the pins of a tile to one supply
+node. The 2.4% at the simulated power is shared between the three terms as
+listed below.
 
-============== ============================ ===================================
-Level          Drop at simulated power      Source
-============== ============================ ===================================
-agg_tile       0.4%                         its M6 pins
-agg_cluster    2.0%                         M9 points under a 16 um square
-                                            at each bump
-============== ============================ ===================================
+======================= ====== ============================== ==========================
+Term                    Drop   Fed from                       Judged by
+======================= ====== ============================== ==========================
+``agg_tile``            0.55%  its M6 pins                    the tile's sign-off
+``agg_cluster``         1.75%  M9 points under a 16 um square the cluster's sign-off
+                               at each bump
+tile M6 between M7 taps 0.10%  the cluster's M7 taps          ``checks/tile_m6_drop.py``
+total                   2.40%                                 3% at 1.25 times the power
+======================= ====== ============================== ==========================
+
+The first split, 0.4% for the tile and 2.0% for the cluster, used the whole
+2.4% and left nothing for the M6 term. The first routed runs then measured the
+cluster grid at 1.24% on VDD against its 2.0% (run r21, an estimate) and the
+tile at 0.445% on VDD against its 0.4% (run r22), with the tile's worst point
+at a top-level clock buffer (``clkbuf_2_1_0_core_clk``). The M6 term came to
+an estimated 0.064% on the layout of run r21. The tile's share was therefore
+raised to 0.55% and the cluster's lowered to 1.75%, which leaves 0.10% for the
+M6 term. The total stays 2.4%, so the requirement holds unchanged.
+
+9.2 Tile M6 drop between M7 taps
+--------------------------------
+
+Each M6 strap of a rail carries the current of a band one strap pitch high,
+with the tile's current spread evenly over its core. A span between two taps
+drops ``i r L^2 / 8`` at its middle. A strap end beyond the last tap is fed
+from one side and drops ``i r E^2 / 2``, four times a span of the same length,
+so the tap offset from the strap ends sets the term. Mirroring moves that
+offset, and the worse of the two column orientations sets the term on each
+rail. The M5 straps and the M1 and M2 rails in parallel are left out, so the
+figure is an upper bound. The tile current is taken as 17.5 mW, the upper end
+of the cluster estimate put on the eight tiles, which is about 1.8 times the
+9.5 mW of the tile's own run (r22).
+
+The taps of run r21 are listed below. The term is an estimate.
+
+=========== =========== ======= ========= ========= =======
+Tiles       Orientation Rail    Span (um) End (um)  Drop
+=========== =========== ======= ========= ========= =======
+0 to 3      MY          VDD     9.00      6.81      0.064%
+0 to 3      MY          VSS     9.00      2.31      0.028%
+4 to 7      R0          VDD     9.00      2.24      0.028%
+4 to 7      R0          VSS     9.00      6.74      0.063%
+=========== =========== ======= ========= ========= =======
+
+9.3 Checks
+----------
+
+Three checks of the project read the sign-off results of both levels and fail
+when an input is missing or cannot be read. ``checks/tile_m6_drop.py``
+measures the M7 taps over each tile instance in the cluster's layout. It fails
+when the cluster's worst drop, the tile's own worst drop and the worse M6 term
+of the two column orientations exceed 2.4% on either rail, and when the M6
+term exceeds the 0.10% that the levels' limits leave. ``checks/ir_total.py``
+adds, at each of the eight tile instances and on each rail, the cluster's
+drop at that instance, the M6 term at its own taps and the tile's own worst
+drop, and fails when the sum exceeds 3% at 1.25 times the power.
+``checks/ir_map.py`` draws the map of each rail at the cluster with the tiles'
+outlines and lists the 20 worst instances of each rail.
+
+The worst tile instance of each rail is listed below, from the cluster of run
+r21 and the tile of run r22, which are not the final runs. The cluster's drops,
+and so the totals, are estimates.
+
+======= =========== ======= ======= ======= ======= ==============
+Rail    Instance    Cluster M6 term Tile    Total   At 1.25 times
+======= =========== ======= ======= ======= ======= ==============
+VDD     ``u_tile0`` 1.238%  0.064%  0.445%  1.747%  2.184%
+VSS     ``u_tile4`` 1.187%  0.063%  0.423%  1.673%  2.091%
+======= =========== ======= ======= ======= ======= ==============
+
+9.4 Power
+---------
 
 Each SRAM counts 3.5 mW, above its Liberty clock-pin energy of about 2.9 mW
-at 1.06 GHz, which is a typical-only figure. The cluster's power is estimated
-at 120 to 140 mW (about 200 mA at 0.7 V) until the peak workload runs on the
-final netlist at the typical corner. The SRAM figures and every IR result that
-includes them are estimates.
+at 1.06 GHz, which is a typical-only figure. The cluster's power was estimated
+at 120 to 140 mW (about 200 mA at 0.7 V) before the first routed run. The
+peak workload on the netlist of run r21 gave 147.4 mW at the typical corner,
+with each tile counted at the 9.593 mW of its own run (r17). The SRAM figures
+and every IR result that includes them are estimates.
 
 10. Timing budgets
 ==================

@@ -41,6 +41,7 @@ mkdir -p build/ci
 # ----------------------------------------------------------------------
 check model python3 -m pytest -q model
 check documents python3 tests/check_rst.py doc/*.rst
+check checks python3 -m pytest -q tests/test_ir_checks.py
 
 # ----------------------------------------------------------------------
 # Bench, mutants and coverage on the RTL, both levels
