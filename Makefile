@@ -23,7 +23,7 @@ export LEVEL THREADS FLOW_HOME FLOW_RTL MACRO_LEFS MACRO_GDS
 RTL_agg_tile     := $(sort $(wildcard rtl/common/*.sv rtl/tile/*.sv))
 RTL_agg_cluster  := $(sort $(wildcard rtl/common/*.sv rtl/tile/*.sv rtl/top/*.sv))
 VIEWS_agg_cluster := build/agg_tile/agg_tile.lef $(foreach corner,SS TT FF,build/agg_tile/agg_tile_$(corner).lib)
-CLOCK_agg_cluster := build/agg_tile/reports/core_clk_latency_ps
+CLOCK_agg_cluster := $(foreach clock,core_clk fabric_clk,build/agg_tile/reports/$(clock)_latency_ps build/agg_tile/reports/$(clock)_latency_fast_ps)
 LEFS_agg_cluster  := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef build/agg_tile/agg_tile.lef
 GDS_agg_cluster   := build/agg_tile/6_final.gds
 
@@ -39,7 +39,7 @@ SDC      := $(wildcard constraints/$(LEVEL).*.sdc)
 # Stages
 # ----------------------------------------------------------------------
 .PHONY: synth floorplan place cts groute route finish eco abstract check_floorplan clean FORCE
-.PHONY: test checks scan_shift reset_x flat_timing clock_trees floorplan_figures layout_figures ir_map tile_m6_drop pictures signoff
+.PHONY: test checks scan_shift reset_x flat_timing clock_trees floorplan_figures layout_figures ir_map tile_m6_drop ir_total pictures signoff
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -51,12 +51,10 @@ finish:    $(BUILD)/6_finish.odb
 eco:       $(BUILD)/5_eco.odb
 abstract:  $(BUILD)/$(LEVEL).lef
 
-# The ECO stage runs two rounds, each rerouting the whole block inside
-# its guides. At the cluster it is off by default until its routing time
-# is known (ECO=1 runs it).
-ECO_agg_tile    := 1
-ECO_agg_cluster := 0
-ECO ?= $(ECO_$(LEVEL))
+# The tile's ECO stage runs two rounds, each rerouting the whole block
+# inside its guides; the cluster's one, rerouting the touched nets.
+# ECO=0 passes the routed database on.
+ECO ?= 1
 
 # Views come from the final database, or from an earlier stage so that
 # the level above can start (ABSTRACT_FROM=4_cts).
@@ -120,9 +118,11 @@ $(STAMPS)/eco.hash: flow/stages/eco.tcl $(wildcard flow/$(LEVEL)/eco.tcl flow/$(
 		$(BUILD)/5_route.odb FORCE
 	$(stamp)
 $(BUILD)/5_eco.odb: $(STAMPS)/eco.hash
-ifeq ($(ECO),1)
+ifeq ($(ECO)$(LEVEL),1agg_tile)
 	$(call run,5_eco_1,env ECO_ROUND=1 ECO_LAST=0 $(OPENROAD) flow/stages/eco.tcl)
 	$(call run,5_eco_2,env ECO_ROUND=2 ECO_LAST=1 $(OPENROAD) flow/stages/eco.tcl)
+else ifeq ($(ECO),1)
+	$(call run,5_eco_1,env ECO_ROUND=1 ECO_LAST=1 $(OPENROAD) flow/stages/eco.tcl)
 else
 	@echo "$(LEVEL): 5_eco skipped (ECO=0), routed database passed on"
 	cp $(BUILD)/5_route.odb $@
@@ -150,7 +150,7 @@ ifneq ($(LEVEL),agg_tile)
 build/agg_tile/agg_tile.lef:
 	$(MAKE) LEVEL=agg_tile abstract
 build/agg_tile/agg_tile_%.lib: build/agg_tile/agg_tile.lef ;
-build/agg_tile/reports/core_clk_latency_ps:
+$(CLOCK_agg_cluster):
 	$(MAKE) LEVEL=agg_tile cts
 build/agg_tile/6_final.gds:
 	$(MAKE) LEVEL=agg_tile finish
@@ -166,7 +166,7 @@ test:
 	bash tests/run.sh
 
 # Each reads the newest stage database of both levels.
-checks: scan_shift reset_x flat_timing clock_trees floorplan_figures layout_figures ir_map tile_m6_drop
+checks: scan_shift reset_x flat_timing clock_trees floorplan_figures layout_figures ir_map tile_m6_drop ir_total
 
 scan_shift:
 	python3 checks/scan_shift.py agg_tile
@@ -191,13 +191,16 @@ layout_figures:
 	LEVEL=agg_tile openroad -no_init -no_splash -exit -threads 2 checks/layout_figures.tcl
 	LEVEL=agg_cluster openroad -no_init -no_splash -exit -threads 2 checks/layout_figures.tcl
 
-# Reads sign-off's IR results, so it follows signoff run at both levels.
+# These read sign-off's IR results, so they follow signoff run at both levels.
 ir_map:
 	python3 checks/ir_map.py agg_tile
 	python3 checks/ir_map.py agg_cluster
 
 tile_m6_drop:
 	python3 checks/tile_m6_drop.py
+
+ir_total:
+	python3 checks/ir_total.py
 
 # ----------------------------------------------------------------------
 # Layout pictures

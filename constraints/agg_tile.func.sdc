@@ -61,12 +61,19 @@ set core_outside [at_mean_arrival core_clk]
 set_input_delay  {*}$core_outside -max 566 $core_inputs
 set_input_delay  {*}$core_outside -min 0   $core_inputs
 
-# The reset crosses the cluster unregistered to the far tiles, and the
-# tile's reset pipeline takes it at the pin, so it gets 720 ps outside.
+# The reset comes from one cluster register near the cluster's south
+# edge and runs to the far tile rows, and the tile's reset pipeline takes
+# it at the pin, so it gets 720 ps outside.
 set_input_delay  {*}$core_outside -max 720 [get_ports core_rst_n]
 set_input_delay  {*}$core_outside -min 0   [get_ports core_rst_n]
+
+# The tile's timing views carry one arc a pin, the longest, so the
+# cluster cannot see hold at the tile's outputs. The outputs are held
+# here 60 ps past the mean register arrival instead, which covers a
+# cluster register clocked up to half the cluster's register spread
+# (99.2 ps at SS in run r21) plus the 8 ps balancing step late.
 set_output_delay {*}$core_outside -max 566 $core_outputs
-set_output_delay {*}$core_outside -min 0   $core_outputs
+set_output_delay {*}$core_outside -min -60 $core_outputs
 set_input_delay  {*}$core_outside -max 566 [get_ports scan_en]
 set_input_delay  {*}$core_outside -min 0   [get_ports scan_en]
 
@@ -76,7 +83,10 @@ set_input_delay  {*}$core_outside -min 0   [get_ports scan_en]
 set fabric_outside [at_mean_arrival fabric_clk]
 set_input_delay  {*}$fabric_outside -max 500 $fabric_inputs
 set_input_delay  {*}$fabric_outside -min 0   $fabric_inputs
+# A neighbor tile's fabric register may be clocked up to 25 ps late:
+# half the tile's fabric register spread (16.8 ps in run r22) and the
+# trunk's difference between tile pins.
 set_output_delay {*}$fabric_outside -max 500 $fabric_outputs
-set_output_delay {*}$fabric_outside -min 0   $fabric_outputs
+set_output_delay {*}$fabric_outside -min -25 $fabric_outputs
 set_input_delay  {*}$fabric_outside -max 500 [get_ports scan_en] -add_delay
 set_input_delay  {*}$fabric_outside -min 0   [get_ports scan_en] -add_delay

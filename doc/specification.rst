@@ -517,18 +517,23 @@ cycle in which its first beat was accepted.
 ========
 
 The Oriel-AGG interface datasheet, section 2, gives what each reset clears and
-its minimum length. The tiles' reset pins are driven straight from the
-cluster's reset pins, through a buffer tree without flops. Each level
-registers its reset pin in its own two-flop pipeline (``agg_reset_pipe``), so
-the top level and all eight tiles assert their pipelined reset on the same
-edge and release it on the same edge. Every valid and ready output is ANDed
+its minimum length. Each reset pin is registered once in the cluster, next to
+the pin and on its own clock (``core_rst_n_q`` on ``core_clk``,
+``fabric_rst_n_q`` on ``fabric_clk``), so that no reset path crosses the
+cluster unregistered. That register drives the reset pins of all eight tiles
+through a buffer tree without flops, and the core one also drives the
+cluster's own pipeline. Each level then registers its reset in its own
+two-flop pipeline (``agg_reset_pipe``), so the top level and all eight tiles
+assert their pipelined reset on the same edge and release it on the same
+edge. Every valid and ready output is ANDed
 with the inverted pipelined reset. Every clock gate is forced open while its
 reset is asserted, so a flop behind a closed gate is cleared on the edge after
 the pipelined reset asserts. Data flops guarded by a valid bit have no reset,
 and every valid, state and counter flop has one.
 
-A pin that is low at one rising edge is enough for the logic. The pipelined
-reset then asserts on the second edge and clears the state on the third,
+A pin that is low at one rising edge is enough for the logic. The cluster's
+reset register takes it on that edge, the pipelined reset asserts on the
+third edge and clears the state on the fourth,
 including the flops behind gates, whose clock gates open in the low phase
 before it. The minimum of 16 cycles in the interface datasheet therefore leaves
 a margin of 15 cycles. A core reset alone discards any batch in progress and
@@ -635,10 +640,17 @@ between tiles are at most 10 um wide.
 ``core_clk`` enters the spine's south edge. The tree builder builds the
 register tree from that pin, the gated branches included. A clock gate with
 more than 32 flops is copied, each copy driving a group of nearby flops, so
-that a gate's clock pin is not much earlier than its flops. Leaf nets whose
-flops arrive more than 15 ps before the median get delay buffers ahead of
-their driver. The SRAM clock pins are left off the tree while it is built and
-then join the nearest free leaf net.
+that a gate's clock pin is not much earlier than its flops. A clock net whose
+loads span more than 45 um gets copies of its driver on the same input net,
+one per 40 um of span, so that no leaf follows a column of flops along a tile
+edge. Each clock gate is then moved as a whole by the mean arrival of its
+flops against the median of all flops at SS. A gate more than 15 ps late takes
+its clock from higher up its branch, and a gate more than 15 ps early gets
+delay buffers ahead of its clock pin, so that its enable check is not made
+against an early clock. Free leaf nets whose flops arrive more than 15 ps
+before the median get delay buffers ahead of their driver. The SRAM clock pins
+are left off the tree while it is built and then join the nearest free leaf
+net.
 
 The tile clock pins have a trunk of their own. A buffer at the pin feeds one
 at the spine centre, which splits into a north branch for rows 2 and 3 and a
@@ -651,13 +663,23 @@ little skew. Flat timing across both levels confirms the boundary at every
 corner.
 
 ``fabric_clk`` enters the spine's north edge and reaches the eight fabric
-clock pins over a trunk of the same shape, built of SLVT buffers, so the
-pins arrive within a few picoseconds of each other. The cluster has no fabric
-register, so the fabric port budgets count from the clock pin, and the
-trunk's latency (about 210 ps at SS) lies inside them. The fabric inputs go
-straight from their pins to the north tiles' pins, where no row stands for a
-delay cell, so their hold check at FF is short by about the trunk's latency
-at FF. That is listed in the design review (case L12).
+clock pins over a trunk of the same shape, built of SLVT buffers, so the pins
+arrive within a few picoseconds of each other. The fabric port budgets split
+register-to-register paths across an abutment with a neighbor cluster, so
+they count from the tiles' fabric registers (section 10). The cluster's only
+fabric register is the fabric reset register (section 6). Its clock pin hangs
+on the north row's trunk net with delay buffers until it arrives at the mean
+latency of the tiles' fabric registers at SS (the tile pins' arrival plus the
+tile's mean fabric latency), and the clock tree stage reports the same
+comparison at FF. Sign-off counts the fabric budgets from that register, so
+they count from the same point as the tiles' registers.
+
+Inside the tile, the tree builder drives the leaf buffers and gates from four
+H-tree buffers with 11 to 16 loads each over a 70 to 80 um box. Routed, these
+nets ran 108 to 195 um, mostly on M4 and M5, and the registers spread over
+64.1 ps at SS against 26.6 ps at the clock tree stage (run r22). Every tile
+clock net above the leaves whose loads span more than 40 um therefore gets a
+level of buffers, one per group of at most four nearby loads.
 
 9. Power grid and IR drop
 =========================
@@ -790,17 +812,38 @@ Ports         Clock period     Outside       Inside after 28 ps uncertainty
 ``fbus_*``    833 ps           330 ps        475 ps
 ============= ================ ============= =====================================
 
-The scan ports carry nothing in ``func`` and get 50 ps outside the cluster
-there, since the shift mode times them at 10 ns with 2 ns outside. Every cluster port
-is registered next to its pin, except the two resets, which run to each tile's
-reset pipeline, and the pass-through bus, which runs straight to the tile pins
-(review case L12). The tile's own constraints
-give each core port 60% of the period outside the tile (566 ps), which leaves
-349 ps after uncertainty for the flop next to the pin. ``core_rst_n`` gets
-720 ps outside the tile, since it crosses the cluster to the far tiles without
-a register (298 ps from the port to the farthest tile pin in run r21), and the
-tile's reset pipeline takes it at the pin. Flat timing across both
-levels holds the split.
+The core budgets count from the mean clock arrival at the cluster's core
+registers, which the clock tree makes equal to the tiles' (section 8). The
+fabric budgets split a register-to-register path across the abutment with a
+neighbor cluster, so they count from the tiles' fabric registers: the cluster
+adds no register to the pass-through bus, which would change its latency, and
+its fabric reset register is clocked at the tiles' mean fabric register
+latency, so sign-off counts the fabric budgets from that point. Each reset is
+registered once next to its pin, on its own clock, and reaches every tile's
+reset pipeline within the next cycle. The scan ports carry nothing in
+``func`` and get 50 ps outside the cluster there, since the shift mode times
+them at 10 ns with 2 ns outside. Every other cluster port is registered next
+to its pin, except the pass-through bus, which runs straight to the tile pins
+(review case L12).
+
+The tile's own constraints give each core port 60% of the period outside the
+tile (566 ps), which leaves 349 ps after uncertainty for the flop next to the
+pin. ``core_rst_n`` gets 720 ps outside the tile, since it runs from the
+cluster's reset register near the south edge to the far tile rows (298 ps from
+the port to the farthest tile pin in run r21, unregistered then), and the
+tile's reset pipeline takes it at the pin. The pass-through ports get 60% of
+the fabric period (500 ps).
+
+The tile's timing views carry one arc a pin, the longest, so the cluster's
+sign-off cannot see hold at the tile's outputs. The tile's constraints hold
+them instead with a negative minimum output delay, counted like the budgets
+from the tile's mean register arrival. A core output must stay stable for
+60 ps, half the cluster's register spread (99.2 ps at SS in run r21) plus the
+8 ps step of the clock tree's balancing, so that a cluster register clocked
+that late still holds. A fabric output must stay stable for 25 ps, which
+covers half the tile's fabric register spread (16.8 ps in run r22) and the
+fabric trunk's difference between tile pins. Flat timing across both levels
+holds the split at SS and FF.
 
 Three loops bound the period. The merge node compares, combines and pops in
 one cycle and is built and placed first. The refill loop spans the tile

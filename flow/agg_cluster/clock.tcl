@@ -37,17 +37,7 @@ set rams  [macros_of fakeram_256x128]
 # r15). Each such gate is copied, as the tile's registers are built in
 # groups, so that each copy drives a group of nearby flops. A copy has
 # the same inputs, so the logic is unchanged.
-proc split_groups {items size} {
-    if {[llength $items] <= $size} { return [list $items] }
-    set xs [lmap item $items {lindex $item 1}]
-    set ys [lmap item $items {lindex $item 2}]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $items]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
-                   [split_groups [lrange $sorted $half end] $size]]
-}
+source flow/lib/clock_split.tcl
 
 set gate_group 32
 set copies 0
@@ -137,6 +127,32 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 40 \
     -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------
+# Long leaf nets
+# ----------------------------------------------------------------------
+# Some leaf nets follow a column of flops along a tile's pins. One of the
+# distributor's ingress leaves ran 136 um up the spine edge from one
+# buffer, and its flops' clock pins reached 160.9 ps of slew at TT against
+# the 60 ps allowed (run r21). A clock net whose loads span more than
+# 45 um gets copies of its driver on the driver's own input net, one per
+# 40 um of span, each driving its nearby loads, so no load changes depth.
+set leaf_copies 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set loads [net_loads $net]
+    if {[llength $loads] < 6} continue
+    set xs [lmap item $loads {lindex $item 1}]
+    set ys [lmap item $loads {lindex $item 2}]
+    set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$span <= 45.0} continue
+    set parts [expr {int(ceil($span / 40.0))}]
+    incr leaf_copies [clone_clock_driver $net [expr {int(ceil([llength $loads] / double($parts)))}]]
+}
+puts "long clock nets: $leaf_copies driver copies"
 estimate_parasitics -placement
 
 # The register tree's own top, ahead of any pin added below
@@ -153,7 +169,7 @@ puts "register tree roots: [pin_names $tree_roots]"
 source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------
-# Leaf balancing
+# Leaf arrivals
 # ----------------------------------------------------------------------
 # The tree builder balances the gated trees against the free one only
 # coarsely: after it the registers spread from 435 to 538 ps at SS, the
@@ -188,6 +204,101 @@ proc leaf_driver_input {net} {
 }
 
 set slow [lindex $flow(corners) 0]
+
+# ----------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------
+# The builder leaves gated branches off the free one both ways. The
+# registers behind a copy of head_write's gate launched 95 ps after the
+# distributor's free registers (run r21). Early gates had their leaves
+# padded below the gate, which left the gate's own clock pin early, so
+# wb_ready's path into a collector gate missed by 89.6 ps. Each gate is
+# therefore moved as a whole by the mean of its registers: a late gate
+# takes its clock from higher up its branch, at the level whose arrival
+# is nearest the lateness without passing it, and an early gate gets
+# delay buffers ahead of its clock pin.
+proc driver_of {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    return [$driver getInst]
+}
+
+proc clock_input {inst} {
+    foreach name {CLK A} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { return $iterm }
+    }
+    return ""
+}
+
+proc pin_arrival {iterm} {
+    return [get_property [sta::find_pin [pin_names [list $iterm]]] arrival_max_rise]
+}
+
+# Clock gate above a leaf net, through at most four buffers
+proc gate_of {net} {
+    set inst [driver_of $net]
+    for {set level 0} {$level < 5 && $inst ne ""} {incr level} {
+        if {[string match ICG* [[$inst getMaster] getName]]} { return $inst }
+        set input [clock_input $inst]
+        set inst [expr {$input eq "" ? "" : [driver_of [$input getNet]]}]
+    }
+    return ""
+}
+
+lassign [leaf_arrivals $slow] median leaves
+set gated {}
+dict for {name times} $leaves {
+    set gate [gate_of [$block findNet $name]]
+    if {$gate ne ""} { dict lappend gated [$gate getName] {*}$times }
+}
+
+set gate_lifts 0
+set gate_delays 0
+dict for {name times} $gated {
+    set gate [$block findInst $name]
+    set clock_pin [$gate findITerm CLK]
+    set offset [expr {[tcl::mathop::+ {*}$times] / double([llength $times]) - $median}]
+
+    if {$offset < -15.0} {
+        set steps [expr {min(6, int(round(-$offset / 18.0)))}]
+        for {set step 0} {$step < $steps} {incr step} {
+            incr gate_delays
+            insert_buffer -net [[$clock_pin getNet] getName] -buffer_cell BUFx2_ASAP7_75t_L \
+                -load_pins [pin_names [list $clock_pin]] \
+                -buffer_name gate_delay$gate_delays -net_name gate_delay$gate_delays
+        }
+        continue
+    }
+    if {$offset <= 15.0} continue
+
+    set start [pin_arrival $clock_pin]
+    set best ""
+    set net [$clock_pin getNet]
+    for {set level 0} {$level < 6} {incr level} {
+        if {[llength [$net getBTerms]]} break
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set input [clock_input $driver]
+        if {$input eq ""} break
+        set gain [expr {$start - [pin_arrival $input]}]
+        if {$gain > $offset + 5.0} break
+        set net [$input getNet]
+        set best [list $net $gain]
+    }
+    if {$best eq ""} continue
+    lassign $best net gain
+    $clock_pin disconnect
+    $clock_pin connect $net
+    incr gate_lifts
+    puts [format "late gate %-48s %5.1f ps late, clock from %s (%.1f ps earlier)" $name $offset [$net getName] $gain]
+}
+estimate_parasitics -placement
+puts "gated branches: [dict size $gated] gates, $gate_lifts lifted, $gate_delays delay buffers ahead of early gates"
+
+# ----------------------------------------------------------------------
+# Early leaves
+# ----------------------------------------------------------------------
 set leaf_step 18.0
 set leaf_delays 0
 for {set pass 1} {$pass <= 2} {incr pass} {
@@ -261,10 +372,9 @@ proc build_trunk {net mterm prefix port_y buffer} {
 }
 
 set die_top [um [$die_box yMax]]
-# The fabric clock has no register in the cluster, so its port budgets
-# count from the clock port and its trunk's latency is all spent inside
-# them: its trunk is built of SLVT buffers. The core trunk is padded to
-# the register tree below anyway.
+# The fabric trunk is built of SLVT buffers, since the pass-through wires
+# between tile columns see its arrival at the tile pins. The core trunk
+# is padded to the register tree below anyway.
 build_trunk $core_net   core_clk   core_trunk   2.0 $cts(root_buffer)
 build_trunk $fabric_net fabric_clk fabric_trunk [expr {$die_top - 2.0}] BUFx12f_ASAP7_75t_SL
 
@@ -317,6 +427,65 @@ for {set step 0} {$step < 16} {incr step} {
 }
 puts [format "tile core_clk pins  %s ps" [lmap a [tile_pin_arrivals core_clk] {format %.1f $a}]]
 puts [format "tile fabric_clk pins  %s ps" [lmap a [tile_pin_arrivals fabric_clk] {format %.1f $a}]]
+
+# ----------------------------------------------------------------------
+# Fabric reset register
+# ----------------------------------------------------------------------
+# The fabric port budgets split register-to-register paths across an
+# abutment, so they must count from the tiles' fabric registers. Sign-off
+# counts them from the mean arrival at the level's own fabric registers,
+# and the fabric reset register is the cluster's only one. It hangs on
+# the north row's trunk net, next to its port, with delay buffers until
+# it arrives as late as the tiles' fabric registers: the tile pins'
+# arrival plus the tile's own mean fabric latency, at the slow corner.
+set fabric_file build/agg_tile/reports/fabric_clk_latency_ps
+set fabric_fast_file build/agg_tile/reports/fabric_clk_latency_fast_ps
+foreach file [list $fabric_file $fabric_fast_file] {
+    if {![file exists $file]} {
+        error "clock.tcl: $file is missing; run the tile's clock tree stage first"
+    }
+}
+set tile_fabric_insertion [string trim [read [open $fabric_file]]]
+set tile_fabric_fast [string trim [read [open $fabric_fast_file]]]
+
+set fabric_clock_pins {}
+foreach pin [all_registers -clock fabric_clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    lappend fabric_clock_pins $iterm
+}
+if {[llength $fabric_clock_pins] != 1} {
+    error "clock.tcl: expected one fabric_clk register in the cluster, found [llength $fabric_clock_pins]"
+}
+set fabric_register [lindex $fabric_clock_pins 0]
+$fabric_register disconnect
+$fabric_register connect [$block findNet fabric_trunk_row3]
+estimate_parasitics -placement
+
+proc mean_of {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+set fast [lindex $flow(corners) end]
+for {set step 0} {$step < 24} {incr step} {
+    set register_latency [mean_clock_arrival fabric_clk $slow]
+    set target [expr {[mean_of [tile_pin_arrivals fabric_clk]] + $tile_fabric_insertion}]
+    puts [format "fabric register %6.1f ps  tile fabric registers %6.1f ps" $register_latency $target]
+    if {$register_latency >= $target - 6.0} break
+    insert_buffer -net [[$fabric_register getNet] getName] -buffer_cell $delay_cell \
+        -load_pins [pin_names [list $fabric_register]] \
+        -buffer_name fabric_register_delay$step -net_name fabric_register_delay$step
+    estimate_parasitics -placement
+}
+
+# Checked at the fast corner, where the delay buffers and the tile's
+# tree scale differently
+set fast_pins {}
+dict for {index tile} $tiles {
+    set pin [sta::find_pin [$tile getName]/fabric_clk]
+    lappend fast_pins [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] fabric_clk $fast]]
+}
+puts [format "fabric register at %s %6.1f ps  tile fabric registers %6.1f ps" $fast \
+    [mean_clock_arrival fabric_clk $fast] [expr {[mean_of $fast_pins] + $tile_fabric_fast}]]
 
 # ----------------------------------------------------------------------
 # SRAM clock pins on the register tree

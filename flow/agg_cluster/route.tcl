@@ -105,84 +105,8 @@ proc passthrough_release {} {
 # the 20th; what is left is read from the report and fixed at its cause.
 set route(end_iter) 20
 
-# ----------------------------------------------------------------------
-# Strap ends at the tiles' spine edges
-# ----------------------------------------------------------------------
-# The core grid leaves an M5 VDD strap 0.19 um from the left tiles' east
-# edge, with the M6 straps ending on it, right beside the tiles' M4 and M6
-# pins. The detailed route of run r19 left 84 of its 88 violations in that
-# strip. The strap joins no standard cell row, so before routing every
-# M5 strap and via inside 0.76 um of a tile's spine-facing edge is removed
-# and the M6 straps are cut back to the strip's far side, short of the
-# first M7 via.
-proc trim_tile_edge_straps {} {
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-    set strip [expr {round(0.76 * $dbu)}]
-
-    set die    [$block getDieArea]
-    set centre [expr {([$die xMin] + [$die xMax]) / 2}]
-    set bands {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "agg_tile"} continue
-        set box [$inst getBBox]
-        if {[$box xMax] < $centre} {
-            lappend bands [list [$box xMax] [expr {[$box xMax] + $strip}] [$box yMin] [$box yMax]]
-        } else {
-            lappend bands [list [expr {[$box xMin] - $strip}] [$box xMin] [$box yMin] [$box yMax]]
-        }
-    }
-
-    set removed 0
-    set cut 0
-    foreach name {VDD VSS} {
-        foreach swire [[$block findNet $name] getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box isVia]} {
-                    set via [$box getTechVia]
-                    if {$via eq "NULL"} { set via [$box getBlockVia] }
-                    set layer [[$via getBottomLayer] getName]
-                    if {$layer ni {M4 M5}} continue
-                } else {
-                    set layer [[$box getTechLayer] getName]
-                    if {$layer ni {M5 M6}} continue
-                }
-                foreach band $bands {
-                    lassign $band x0 x1 y0 y1
-                    if {[$box yMax] <= $y0 || [$box yMin] >= $y1} continue
-                    if {[$box isVia] || $layer eq "M5"} {
-                        if {[$box xMin] >= $x0 && [$box xMax] <= $x1} {
-                            odb::dbSBox_destroy $box
-                            incr removed
-                            break
-                        }
-                        continue
-                    }
-                    set low  [$box xMin]
-                    set high [$box xMax]
-                    if {$low >= $x0 && $low < $x1} { set low $x1 }
-                    if {$high > $x0 && $high <= $x1} { set high $x0 }
-                    if {$low == [$box xMin] && $high == [$box xMax]} continue
-                    set shape [$box getWireShapeType]
-                    set layer_object [$box getTechLayer]
-                    set bottom [$box yMin]
-                    set top    [$box yMax]
-                    odb::dbSBox_destroy $box
-                    if {$low < $high} {
-                        odb::dbSBox_create $swire $layer_object $low $bottom $high $top $shape
-                    }
-                    incr cut
-                    break
-                }
-            }
-        }
-    }
-    puts "tile edges: $removed strap and via shapes removed, $cut M6 straps cut back"
-}
-
 # Called by the route and ECO stages around detailed_route
 proc before_detailed_route {} {
-    trim_tile_edge_straps
     passthrough_draw
 }
 

@@ -25,4 +25,39 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 40 \
     -repair_clock_nets
 
+# ----------------------------------------------------------------------
+# Upper tree nets
+# ----------------------------------------------------------------------
+# The builder drives the leaf buffers and gates from four H-tree
+# buffers, each with 12 to 16 loads over a 70 to 80 um box. Routed,
+# those nets ran 108 to 195 um, mostly on M4 and M5, and reached the far
+# gates up to 48 ps later than the placement estimate, so the registers
+# spread over 64.1 ps against 26.6 ps at this stage (run r22). Every net
+# above the leaves whose loads span more than 40 um gets a level of
+# buffers, one per group of nearby loads, so no upper wire spans a
+# quadrant of the tile.
+source flow/lib/clock_split.tcl
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set split_nets 0
+set split_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set loads [net_loads $net]
+    if {[llength $loads] <= 4} continue
+    set masters [lmap item $loads {[[[lindex $item 0] getInst] getMaster] getName}]
+    if {[llength [lsearch -all -inline -regexp $masters {^(BUF|CKINV|ICG)}]] != [llength $masters]} continue
+    set xs [lmap item $loads {lindex $item 1}]
+    set ys [lmap item $loads {lindex $item 2}]
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span <= 40.0} continue
+    incr split_buffers [split_clock_net $net 4 $cts(root_buffer) clock_split]
+    incr split_nets
+    puts [format "split %-40s %2d loads over %5.1f um" [$net getName] [llength $loads] $span]
+}
+puts "upper tree nets split: $split_nets, buffers added: $split_buffers"
+
 set_propagated_clock [all_clocks]

@@ -58,9 +58,15 @@ estimate_parasitics -placement
 report_clock_skew > $flow(reports)/4_cts.skew.rpt
 report_stage 4_cts
 
-# Mean register latency at the slow corner, for the level above
+# Mean register latency for the level above: the slow corner, which it
+# balances, and the fast one, which it checks
 source /opt/signoff/sdc.tcl
-set out [open $flow(reports)/core_clk_latency_ps w]
-puts $out [format %.1f [mean_clock_arrival core_clk [lindex $flow(corners) 0]]]
-close $out
+foreach clock {core_clk fabric_clk} {
+    set out [open $flow(reports)/${clock}_latency_ps w]
+    puts $out [format %.1f [mean_clock_arrival $clock [lindex $flow(corners) 0]]]
+    close $out
+    set out [open $flow(reports)/${clock}_latency_fast_ps w]
+    puts $out [format %.1f [mean_clock_arrival $clock [lindex $flow(corners) end]]]
+    close $out
+}
 write_db $flow(build)/4_cts.odb

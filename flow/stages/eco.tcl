@@ -51,6 +51,16 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# The level's route hooks are read ahead of the repair, so that nets the
+# hooks draw themselves stay out of it.
+set route(end_iter) 64
+if {[file exists flow/$flow(level)/route.tcl]} {
+    source flow/$flow(level)/route.tcl
+}
+if {[info procs passthrough_nets] ne ""} {
+    foreach net [passthrough_nets] { $net setDoNotTouch 1 }
+}
+
 # The global route of the routed database stays, so that only the nets
 # that the repair touches get new guides.
 global_route -start_incremental
@@ -77,27 +87,43 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 
-# Every net loses its wires and is routed again inside its guides, which
-# are new only for the touched nets. A fresh global route of the whole
-# block moved the worst paths by 50 to 80 ps (-68.4 ps after extraction,
-# run r17), and keeping the untouched nets' wires left pins outside their
-# guides and 776,595 violations (run r16). With the guides kept the same
-# round read -17.7 ps (run r20).
+# In the tile every net loses its wires and is routed again inside its
+# guides, which are new only for the touched nets. A fresh global route of
+# the whole block moved the worst paths by 50 to 80 ps (-68.4 ps after
+# extraction, run r17), and keeping the untouched nets' wires left pins
+# outside their guides and 776,595 violations (run r16). With the guides
+# kept the same round read -17.7 ps (run r20). The cluster's full detailed
+# route takes about an hour, so there only the nets of new and resized
+# cells are routed again (eco(reroute) touched).
 global_route -end_incremental -congestion_report_file $flow(reports)/$output.congestion.rpt -verbose
+set rerouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
+    if {$eco(reroute) eq "touched"} {
+        set touched 0
+        foreach iterm [$net getITerms] {
+            set name [[$iterm getInst] getName]
+            if {![dict exists $before $name] || [dict get $before $name] ne [[[$iterm getInst] getMaster] getName]} {
+                set touched 1
+                break
+            }
+        }
+        if {!$touched} continue
+    }
     set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
 }
+puts "eco: wires of $rerouted nets destroyed ($eco(reroute))"
 estimate_parasitics -global_routing
 report_stage ${output}_global_route
 
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
-set route(end_iter) 64
-if {[file exists flow/$flow(level)/route.tcl]} {
-    source flow/$flow(level)/route.tcl
+if {[info procs before_detailed_route] ne ""} {
     before_detailed_route
 }
 detailed_route -output_drc $flow(reports)/$output.drc.rpt -droute_end_iter $route(end_iter) -verbose 1

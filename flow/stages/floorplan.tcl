@@ -47,6 +47,9 @@ tapcell -distance $floorplan(tap_distance) -tapcell_master $floorplan(tap) -endc
 
 source flow/$flow(level)/pdn.tcl
 pdngen
+if {[info procs after_pdngen] ne ""} {
+    after_pdngen
+}
 
 # Bump feed points for sign-off, where the level has bumps
 if {[file exists flow/$flow(level)/bump_sources.tcl]} {
