@@ -96,7 +96,7 @@ $(STAMPS)/place.hash: flow/stages/place.tcl flow/lib/scan_stitch.tcl flow/lib/ch
 $(BUILD)/3_place.odb: $(STAMPS)/place.hash
 	$(call run,3_place,$(OPENROAD) flow/stages/place.tcl)
 
-$(STAMPS)/cts.hash: flow/stages/cts.tcl flow/$(LEVEL)/clock.tcl $(SETUP) $(SDC) $(VIEWS) $(CLOCK) \
+$(STAMPS)/cts.hash: flow/stages/cts.tcl flow/$(LEVEL)/clock.tcl flow/lib/clock_split.tcl $(SETUP) $(SDC) $(VIEWS) $(CLOCK) \
 		$(BUILD)/3_place.odb FORCE
 	$(stamp)
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.hash

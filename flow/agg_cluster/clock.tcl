@@ -144,10 +144,7 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} continue
     set loads [net_loads $net]
     if {[llength $loads] < 6} continue
-    set xs [lmap item $loads {lindex $item 1}]
-    set ys [lmap item $loads {lindex $item 2}]
-    set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    set span [load_span $loads]
     if {$span <= 45.0} continue
     set parts [expr {int(ceil($span / 40.0))}]
     incr leaf_copies [clone_clock_driver $net [expr {int(ceil([llength $loads] / double($parts)))}]]

@@ -38,7 +38,6 @@ clock_tree_synthesis \
 # quadrant of the tile.
 source flow/lib/clock_split.tcl
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set split_nets 0
 set split_buffers 0
 foreach inst [$block getInsts] {
@@ -49,10 +48,7 @@ foreach inst [$block getInsts] {
     if {[llength $loads] <= 4} continue
     set masters [lmap item $loads {[[[lindex $item 0] getInst] getMaster] getName}]
     if {[llength [lsearch -all -inline -regexp $masters {^(BUF|CKINV|ICG)}]] != [llength $masters]} continue
-    set xs [lmap item $loads {lindex $item 1}]
-    set ys [lmap item $loads {lindex $item 2}]
-    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set span [load_span $loads]
     if {$span <= 40.0} continue
     incr split_buffers [split_clock_net $net 4 $cts(root_buffer) clock_split]
     incr split_nets

@@ -34,6 +34,15 @@ proc net_loads {net} {
     return $loads
 }
 
+# Manhattan span of loads in um: x extent plus y extent
+proc load_span {loads} {
+    set xs [lmap item $loads {lindex $item 1}]
+    set ys [lmap item $loads {lindex $item 2}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [expr {$span / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
 # A buffer for each group of at most size loads of a clock net, placed
 # at the group's centre. Returns the number of buffers added.
 proc split_clock_net {net size cell prefix} {
