@@ -39,7 +39,7 @@ SDC      := $(wildcard constraints/$(LEVEL).*.sdc)
 # Stages
 # ----------------------------------------------------------------------
 .PHONY: synth floorplan place cts groute route finish eco abstract check_floorplan clean FORCE
-.PHONY: test checks scan_shift reset_x flat_timing clock_trees floorplan_figures layout_figures ir_map tile_m6_drop ir_total pictures signoff
+.PHONY: test checks scan_shift reset_x flat_timing clock_trees floorplan_figures layout_figures ir_map tile_m6_drop ir_total cell_account pictures signoff
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -166,7 +166,7 @@ test:
 	bash tests/run.sh
 
 # Each reads the newest stage database of both levels.
-checks: scan_shift reset_x flat_timing clock_trees floorplan_figures layout_figures ir_map tile_m6_drop ir_total
+checks: scan_shift reset_x flat_timing clock_trees floorplan_figures layout_figures ir_map tile_m6_drop ir_total cell_account
 
 scan_shift:
 	python3 checks/scan_shift.py agg_tile
@@ -190,6 +190,10 @@ floorplan_figures:
 layout_figures:
 	LEVEL=agg_tile openroad -no_init -no_splash -exit -threads 2 checks/layout_figures.tcl
 	LEVEL=agg_cluster openroad -no_init -no_splash -exit -threads 2 checks/layout_figures.tcl
+
+cell_account:
+	LEVEL=agg_tile openroad -no_init -no_splash -exit checks/cell_account.tcl
+	LEVEL=agg_cluster openroad -no_init -no_splash -exit checks/cell_account.tcl
 
 # These read sign-off's IR results, so they follow signoff run at both levels.
 ir_map:
