@@ -11,7 +11,8 @@ Oriel-AGG design review
 
 The design was reviewed against its requirements before design work, for
 ordinary operation, limits, errors, mode changes and budgets (cases O, R and
-B). Cases L1 to L13 came up in later changes to the architecture and are kept
+B). Cases L1 to L14 came up in later changes to the architecture, and cases
+C1 to C3 in a review of the first routed runs ahead of closure, and are kept
 in the same form. Each finding is listed below with its failing case, its
 severity, the fix in the Oriel-AGG design specification and the run that
 covers it. Bench runs carry the testbench's run names, and model checks are
@@ -298,7 +299,49 @@ the checks of the reference and cycle models.
        0.76 um of a tile's spine-facing edge and cuts the M6 straps back
        before detailed routing. The route then ended with 2 violations
        (route B), both at one pin inside the tile abstract's obstruction.
+       The grid script now does the same once pdngen has built the grid
+       (specification, section 9).
      - the routed cluster run (r21)
+   * - C1
+     - With no fabric register at the cluster, sign-off counts the 330 ps
+       fabric budgets from the clock port, about 300 ps ahead of the tiles'
+       fabric registers (run r21). The pass-through outputs then missed
+       setup by 82.4 ps and the inputs hold by 229.6 ps at FF, although
+       the paths across an abutment met their register-to-register budget.
+       Padding the inputs would time them against a reference that no
+       register sees.
+     - high
+     - The fabric reset is registered at the cluster, and that register is
+       clocked at the tiles' mean fabric register latency, so sign-off
+       counts the fabric budgets from the same point as the tiles'
+       registers. No fabric item is waived and no fabric input is padded
+       (specification, sections 8 and 10).
+     - cluster sign-off slack and port items in ``func`` and ``shift``, flat
+       timing at SS and FF
+   * - C2
+     - ``fabric_rst_n`` and ``core_rst_n`` crossed the cluster unregistered
+       to the tiles (about 298 ps to the far row in run r21), so 330 ps
+       outside the cluster and 298 ps inside exceeded the tile's 500 ps
+       fabric window while both levels passed on their own. It was flat
+       timing's worst path (-297.2 ps).
+     - medium
+     - Each reset is registered once in the cluster on its own clock, and
+       the reset lengths follow the added stage (specification, section
+       6).
+     - flat timing, bench runs ``core_reset``, ``fabric_reset`` and
+       ``both_resets``
+   * - C3
+     - The IR split of 0.4% for the tile and 2.0% for the cluster used the
+       whole 2.4% and left nothing for the tile's M6 drop between the
+       cluster's M7 taps, which neither level counts (0.064% in run r21).
+       Both levels could pass with 2.464% at the simulated power, 3.08% at
+       1.25 times.
+     - medium
+     - Tile 0.55%, cluster 1.75% and 0.10% for the M6 term. The M6 check
+       fails above 2.4% in all, at the worse tap offset of the two column
+       orientations (specification, section 9).
+     - sign-off IR at both levels, ``checks/tile_m6_drop.py``,
+       ``checks/ir_total.py``
 
 2. Findings by run
 ==================
