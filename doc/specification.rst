@@ -634,6 +634,43 @@ M1 to M4, so the top level crosses them on M5 to M7, and the ingress and
 result buses of every tile cross its SRAM column on M6 alone. The channels
 between tiles are at most 10 um wide.
 
+7.6 SRAM reach
+--------------
+
+The refill read leaves each SRAM without a register (section 3.3), so the
+SRAM is held to a reach from its tile rather than to the width of the
+channels between tiles. ``rfd_data`` must reach the tile pin within the
+566 ps that the tile's constraints leave outside the tile (section 10). That
+time is shared out as listed below.
+
+=================================================== =========
+Share of the 566 ps outside the tile                Delay
+=================================================== =========
+SRAM clock to ``rd_out`` (218 ps typical, times     239.8 ps
+the 1.10 late SRAM derate)
+SRAM clock later than the tile's registers          100.0 ps
+Wire from ``rd_out`` to ``rfd_data``                226.2 ps
+=================================================== =========
+
+The SRAM clock pins sit on the cluster's register tree. In run r21 they
+arrived up to 88 ps after the tile's registers at SS (SRAM 0 against tile
+0's clock pin plus the tile's 219.4 ps insertion delay), which the 100 ps
+cover. A point-to-point buffered route took at most 1.01 ps/um at SS in run
+r21, from the driving pin to the receiving pin, on the worst setup path to
+each endpoint (143 routes of 171 to 405 um, median 0.56 ps/um). The wire's
+226.2 ps therefore allow 224 um, measured as the Manhattan distance from
+each ``rd_out`` pin to the ``rfd_data`` pin that it drives.
+
+The distance is taken pin to pin because the pins are spread along the
+facing edges of the SRAM and the tile. In run r21 they lie 86.8 to 104.6 um
+apart, while the macro edges are 56.1 to 56.2 um apart. The ``rfd_data``
+wires there are unbuffered and took 11.4 to 60.1 ps (0.13 to 0.69 ps/um),
+set by their routed detours rather than by the distance, and the worst
+``rfd_data`` setup slack was 261.8 ps at SS. The reach rests on the SRAM's
+typical-only model and is an estimate. The floorplan figures check traces
+every ``rfd_data`` pin of each tile to its SRAM on the cluster database and
+fails above 224 um.
+
 8. Clocking
 ===========
 
