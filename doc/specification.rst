@@ -695,7 +695,7 @@ south branch for rows 0 and 1, and one buffer a row at the spine centre feeds
 that row's two tile pins. The tile's flops sit behind its own tree, so the top
 of the register tree gets delay buffers until the mean register latency at SS
 equals the tile pins' arrival plus the tile's insertion delay (its mean
-register latency at SS, within 8 ps). Spine flops that talk to a tile then see
+register latency at SS, within 12 ps, half a delay step). Spine flops that talk to a tile then see
 little skew. Flat timing across both levels confirms the boundary at every
 corner.
 

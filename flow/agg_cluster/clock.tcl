@@ -229,7 +229,10 @@ proc clock_input {inst} {
 }
 
 proc pin_arrival {iterm} {
-    return [get_property [sta::find_pin [pin_names [list $iterm]]] arrival_max_rise]
+    set name [lindex [pin_names [list $iterm]] 0]
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} { error "clock.tcl: no timing pin $name" }
+    return [get_property $pin arrival_max_rise]
 }
 
 # Clock gate above a leaf net, through at most four buffers
@@ -401,14 +404,23 @@ if {![file exists $latency_file]} {
 set tile_insertion [string trim [read [open $latency_file]]]
 set slow [lindex $flow(corners) 0]
 set delay_cell BUFx4_ASAP7_75t_L
+
+# The trunk's port buffer, whose input takes the trunk's delay steps
+set trunk_input ""
+foreach iterm [input_iterms $core_net] {
+    if {[string match core_trunk_port_buf* [[$iterm getInst] getName]]} { set trunk_input $iterm }
+}
+if {$trunk_input eq ""} { error "clock.tcl: no port buffer on the core trunk" }
 for {set step 0} {$step < 16} {incr step} {
     set register_latency [mean_clock_arrival core_clk $slow]
     set pin_arrival [tcl::mathfunc::max {*}[tile_pin_arrivals core_clk]]
     set gap [expr {$register_latency - $pin_arrival - $tile_insertion}]
     puts [format "register latency %6.1f ps  tile pins %6.1f ps  tile insertion %6.1f ps  gap %6.1f ps" \
         $register_latency $pin_arrival $tile_insertion $gap]
-    if {abs($gap) <= 8.0} break
-    # One step too far either way is no reason to pad the other side.
+    # A delay step is about 24 ps, so within half a step is as close as
+    # it gets, and one step too far either way is no reason to pad the
+    # other side.
+    if {abs($gap) <= 12.0} break
     if {$step > 0 && ($gap < 0) != ($last_gap < 0)} break
     set last_gap $gap
     if {$gap < 0} {
@@ -416,8 +428,8 @@ for {set step 0} {$step < 16} {incr step} {
         insert_buffer -net [$feed getName] -buffer_cell $delay_cell -load_pins [pin_names $tree_roots] \
             -buffer_name core_tree_delay$step -net_name core_tree_delay$step
     } else {
-        insert_buffer -net core_trunk_port -buffer_cell $delay_cell \
-            -load_pins [pin_names [input_iterms [$block findNet core_trunk_port]]] \
+        insert_buffer -net [[$trunk_input getNet] getName] -buffer_cell $delay_cell \
+            -load_pins [pin_names [list $trunk_input]] \
             -buffer_name core_trunk_delay$step -net_name core_trunk_delay$step
     }
     estimate_parasitics -placement
@@ -455,20 +467,25 @@ if {[llength $fabric_clock_pins] != 1} {
     error "clock.tcl: expected one fabric_clk register in the cluster, found [llength $fabric_clock_pins]"
 }
 set fabric_register [lindex $fabric_clock_pins 0]
+# insert_buffer appends a number to the net names it is given, so the
+# north row's trunk net is found from the row's tile pin.
 $fabric_register disconnect
-$fabric_register connect [$block findNet fabric_trunk_row3]
+$fabric_register connect [[[dict get $tiles 3] findITerm fabric_clk] getNet]
 estimate_parasitics -placement
 
 proc mean_of {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
+# SLVT delay buffers scale from SS to FF about as the SLVT trunk and the
+# tile's tree together do; LVT ones left the register 27 ps early at FF.
 set fast [lindex $flow(corners) end]
+set fabric_delay_cell BUFx4_ASAP7_75t_SL
 for {set step 0} {$step < 24} {incr step} {
     set register_latency [mean_clock_arrival fabric_clk $slow]
     set target [expr {[mean_of [tile_pin_arrivals fabric_clk]] + $tile_fabric_insertion}]
     puts [format "fabric register %6.1f ps  tile fabric registers %6.1f ps" $register_latency $target]
     if {$register_latency >= $target - 6.0} break
-    insert_buffer -net [[$fabric_register getNet] getName] -buffer_cell $delay_cell \
+    insert_buffer -net [[$fabric_register getNet] getName] -buffer_cell $fabric_delay_cell \
         -load_pins [pin_names [list $fabric_register]] \
         -buffer_name fabric_register_delay$step -net_name fabric_register_delay$step
     estimate_parasitics -placement
