@@ -23,7 +23,7 @@ export LEVEL THREADS FLOW_HOME FLOW_RTL MACRO_LEFS MACRO_GDS
 RTL_agg_tile     := $(sort $(wildcard rtl/common/*.sv rtl/tile/*.sv))
 RTL_agg_cluster  := $(sort $(wildcard rtl/common/*.sv rtl/tile/*.sv rtl/top/*.sv))
 VIEWS_agg_cluster := build/agg_tile/agg_tile.lef $(foreach corner,SS TT FF,build/agg_tile/agg_tile_$(corner).lib)
-CLOCK_agg_cluster := $(foreach clock,core_clk fabric_clk,build/agg_tile/reports/$(clock)_latency_ps build/agg_tile/reports/$(clock)_latency_fast_ps)
+CLOCK_agg_cluster := $(foreach clock,core_clk fabric_clk,$(foreach corner,SS FF,build/agg_tile/reports/view_$(clock)_$(corner)_ps))
 LEFS_agg_cluster  := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef build/agg_tile/agg_tile.lef
 GDS_agg_cluster   := build/agg_tile/6_final.gds
 
@@ -150,8 +150,7 @@ ifneq ($(LEVEL),agg_tile)
 build/agg_tile/agg_tile.lef:
 	$(MAKE) LEVEL=agg_tile abstract
 build/agg_tile/agg_tile_%.lib: build/agg_tile/agg_tile.lef ;
-$(CLOCK_agg_cluster):
-	$(MAKE) LEVEL=agg_tile cts
+$(CLOCK_agg_cluster): build/agg_tile/agg_tile.lef ;
 build/agg_tile/6_final.gds:
 	$(MAKE) LEVEL=agg_tile finish
 endif
@@ -252,3 +251,136 @@ signoff:
 
 clean:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------
+# Views of both levels from their final databases, each read back, and
+# a manifest: make handoff RUN_agg_tile=rNN RUN_agg_cluster=rNN, naming
+# the runs of record. The folder is written afresh every time, so the
+# manifest lists nothing left from an earlier hand-off.
+HANDOFF             ?= build/handoff
+HANDOFF_WORK        ?= $(HANDOFF)_work
+HANDOFF_JOBS        ?= 3
+ACTIVITY            ?= build/activity/agg_cluster_peak.saif
+SIGNOFF_agg_tile    ?= build/signoff/agg_tile
+SIGNOFF_agg_cluster ?= build/signoff/agg_cluster
+
+# The tile build that the cluster was finished on, where build/agg_tile
+# holds a newer tile: its Liberty times the cluster's views and its
+# netlist joins the activity run.
+TILE_VIEWS          ?=
+
+HANDOFF_LEVELS  := agg_tile agg_cluster
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_ENV     := HANDOFF=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) TILE_VIEWS=$(TILE_VIEWS) THREADS=1
+HANDOFF_TOOL    := openroad -no_init -no_splash -exit -threads 1
+TILE_NETLIST    := $(if $(TILE_VIEWS),$(TILE_VIEWS),build/agg_tile)/6_final.v
+
+export RUN_agg_tile RUN_agg_cluster SIGNOFF_agg_cluster
+
+.PHONY: handoff handoff_files handoff_activity activity read_back_tests
+
+# The views are written from whatever final databases exist, so no build
+# file is a prerequisite here: one would start the flow's own stages.
+handoff:
+	@[ -n "$(RUN_agg_tile)" ] && [ -n "$(RUN_agg_cluster)" ] || \
+	    { echo "handoff: name the runs of record, RUN_agg_tile=rNN RUN_agg_cluster=rNN"; exit 1; }
+	@case "$(HANDOFF) $(HANDOFF_WORK)" in *build/agg_*|*build/signoff*) \
+	    echo "handoff: $(HANDOFF) lies in a live build"; exit 1;; esac
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	$(MAKE) -j $(HANDOFF_JOBS) handoff_files
+	env TILE_VIEWS=$(TILE_VIEWS) python3 flow/lib/handoff_manifest.py $(HANDOFF) $(HANDOFF_WORK)
+
+# Liberty of each corner, the LEF with the SS one
+define handoff_view
+$(HANDOFF)/lib/$(1)_$(2).lib:
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@echo "handoff: $(1) view at $(2)"
+	@env LEVEL=$(1) CORNER=$(2) $(HANDOFF_ENV) $(HANDOFF_TOOL) flow/lib/handoff_views.tcl \
+	    > $(HANDOFF_WORK)/logs/views_$(1)_$(2).log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/logs/views_$(1)_$(2).log; exit 1; }
+
+$(HANDOFF_WORK)/read_back/$(1)_$(2).lib.log: $(HANDOFF)/lib/$(1)_$(2).lib
+	@mkdir -p $$(@D)
+	python3 checks/read_back_liberty.py $$< $(1) $(2) $(SIGNOFF_$(1)) build/$(1)/6_finish.odb > $$@.new \
+	    || { cat $$@.new; exit 1; }
+	@mv $$@.new $$@
+endef
+
+# SDC of each mode, netlists, SPEF and the LEF and GDS read-backs
+define handoff_level
+$(HANDOFF)/lef/$(1).lef: $(HANDOFF)/lib/$(1)_SS.lib ;
+
+$(HANDOFF)/sdc/$(1).%.sdc:
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@echo "handoff: $(1) constraints, $$*"
+	@env LEVEL=$(1) MODE=$$* $(HANDOFF_ENV) $(HANDOFF_TOOL) flow/lib/handoff_sdc.tcl \
+	    > $(HANDOFF_WORK)/logs/sdc_$(1)_$$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/logs/sdc_$(1)_$$*.log; exit 1; }
+
+$(HANDOFF)/netlist/$(1).v:
+	@mkdir -p $$(@D)
+	cp build/$(1)/6_final.v $$@
+
+$(HANDOFF)/netlist/$(1)_pg.v:
+	@mkdir -p $$(@D)
+	cp build/$(1)/6_final_pg.v $$@
+
+$(HANDOFF)/spef/$(1)_%.spef:
+	@mkdir -p $$(@D)
+	cp build/$(1)/6_final.spef $$@
+
+$(HANDOFF_WORK)/read_back/$(1).lef.log: $(HANDOFF)/lef/$(1).lef
+	@mkdir -p $$(@D)
+	$(PYTHON_EXE) checks/read_back_layout.py $$< build/$(1)/6_finish.def > $$@.new || { cat $$@.new; exit 1; }
+	@mv $$@.new $$@
+
+$(HANDOFF_WORK)/read_back/$(1).gds.log: $(HANDOFF)/gds/$(1).gds
+	@mkdir -p $$(@D)
+	$(PYTHON_EXE) checks/read_back_layout.py $$< build/$(1)/6_finish.def > $$@.new || { cat $$@.new; exit 1; }
+	@mv $$@.new $$@
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_view,$(level),$(corner)))))
+
+$(HANDOFF)/gds/agg_tile.gds:
+	@mkdir -p $(@D)
+	cp build/agg_tile/6_final.gds $@
+
+$(HANDOFF)/gds/agg_cluster.gds: $(HANDOFF)/gds/agg_tile.gds
+	@mkdir -p $(HANDOFF_WORK)
+	$(PYTHON_EXE) flow/lib/handoff_gds.py build/agg_cluster/6_final.gds $< $@ $(HANDOFF_WORK)/gds.txt
+
+# The activity is handed over when make activity has passed and left
+# its record beside the SAIF file
+handoff_activity:
+	@if [ -f $(ACTIVITY) ] && [ -f $(basename $(ACTIVITY)).txt ]; then \
+	    mkdir -p $(HANDOFF)/activity; \
+	    cp $(ACTIVITY) $(HANDOFF)/activity/agg_cluster_peak.saif; \
+	    cp $(basename $(ACTIVITY)).txt $(HANDOFF)/activity/agg_cluster_peak.txt; \
+	else \
+	    echo "handoff: no activity in $(ACTIVITY) (make activity), none is handed over"; \
+	fi
+
+HANDOFF_FILES := \
+    $(foreach level,$(HANDOFF_LEVELS),\
+        $(HANDOFF)/gds/$(level).gds $(HANDOFF)/lef/$(level).lef \
+        $(HANDOFF)/netlist/$(level).v $(HANDOFF)/netlist/$(level)_pg.v \
+        $(HANDOFF)/sdc/$(level).func.sdc $(HANDOFF)/sdc/$(level).shift.sdc \
+        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(level)_$(corner).lib $(HANDOFF)/spef/$(level)_$(corner).spef) \
+        $(HANDOFF_WORK)/read_back/$(level).lef.log $(HANDOFF_WORK)/read_back/$(level).gds.log \
+        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/read_back/$(level)_$(corner).lib.log))
+
+handoff_files: $(HANDOFF_FILES) handoff_activity
+
+# Peak workload on the final netlists, SAIF for power and IR
+activity:
+	@mkdir -p $(dir $(ACTIVITY))
+	env THREADS=$(THREADS) python3 flow/lib/handoff_activity.py $(ACTIVITY) build/agg_cluster/6_final.v $(TILE_NETLIST)
+
+# Each read-back fails on a corrupted copy of its view
+read_back_tests:
+	env HANDOFF=$(HANDOFF) SIGNOFF_agg_tile=$(SIGNOFF_agg_tile) python3 -m pytest -q tests/test_read_back.py

@@ -393,13 +393,14 @@ proc tile_pin_arrivals {mterm} {
 # A tile's flops sit behind its own tree, so its clock pin is due that
 # much earlier than the spine flops: the spine's mean register latency
 # should equal the tile pins' arrival plus the tile's insertion delay
-# (the tile run's own mean register latency at the slow corner). The
+# (the mean register latency behind the pin as the tile's slow view sees
+# it, from the routed tile). The
 # trunk is short, so the register tree's top gets delay buffers until it
 # is late enough; if the register tree is the later one, the trunk gets
 # them instead.
-set latency_file build/agg_tile/reports/core_clk_latency_ps
+set latency_file build/agg_tile/reports/view_core_clk_SS_ps
 if {![file exists $latency_file]} {
-    error "clock.tcl: $latency_file is missing; run the tile's clock tree stage first"
+    error "clock.tcl: $latency_file is missing; write the tile's views first"
 }
 set tile_insertion [string trim [read [open $latency_file]]]
 set slow [lindex $flow(corners) 0]
@@ -447,11 +448,11 @@ puts [format "tile fabric_clk pins  %s ps" [lmap a [tile_pin_arrivals fabric_clk
 # the north row's trunk net, next to its port, with delay buffers until
 # it arrives as late as the tiles' fabric registers: the tile pins'
 # arrival plus the tile's own mean fabric latency, at the slow corner.
-set fabric_file build/agg_tile/reports/fabric_clk_latency_ps
-set fabric_fast_file build/agg_tile/reports/fabric_clk_latency_fast_ps
+set fabric_file build/agg_tile/reports/view_fabric_clk_SS_ps
+set fabric_fast_file build/agg_tile/reports/view_fabric_clk_FF_ps
 foreach file [list $fabric_file $fabric_fast_file] {
     if {![file exists $file]} {
-        error "clock.tcl: $file is missing; run the tile's clock tree stage first"
+        error "clock.tcl: $file is missing; write the tile's views first"
     }
 }
 set tile_fabric_insertion [string trim [read [open $fabric_file]]]

@@ -41,3 +41,16 @@ write_timing_model -library_name $design(top)_$corner -cell_name $design(top) \
 if {$corner eq "SS"} {
     write_abstract_lef $flow(build)/$design(top).lef
 }
+
+# Mean register latency behind each clock pin as the view sees it, which
+# the level above balances its own registers to. The clock tree stage's
+# estimate with the flow's port drivers was 224.9 ps at SS, and the routed
+# tile's is 204.1 ps as its view sees it (run r23). It is measured after
+# the views are written: measured first, it moved their clock-to-output
+# arcs by 11 ps.
+source /opt/signoff/sdc.tcl
+foreach clock {core_clk fabric_clk} {
+    set out [open $flow(reports)/view_${clock}_${corner}_ps w]
+    puts $out [format %.1f [mean_clock_arrival $clock $corner]]
+    close $out
+}
