@@ -45,15 +45,15 @@ agg_tile,bench_single_last_pass_records_per_cycle,0.793
 agg_tile,bench_steady_end_ns,127.168
 agg_tile,bench_steady_start_ns,36.544
 agg_tile,bench_writeback_records_per_cycle,1.687
-agg_tile,cell_area_um2,5461.29
+agg_tile,cell_area_um2,5080.02
 agg_tile,core_area_um2,9551.07
 agg_tile,die_area_um2,9981.47
 agg_tile,excepted_endpoints,0
 agg_tile,exceptions,2
-agg_tile,hold_slack_ns,-0.017992
+agg_tile,hold_slack_ns,0.008986
 agg_tile,period_ns,0.943
-agg_tile,power_mw,9.59299
-agg_tile,setup_slack_ns,-0.068359
+agg_tile,power_mw,9.34557
+agg_tile,setup_slack_ns,-0.005928
 agg_tile,synth_cells,25331
 agg_tile,timed_endpoints,24756
-agg_tile,wire_length_um,371385
+agg_tile,wire_length_um,350380
