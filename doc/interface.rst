@@ -41,15 +41,18 @@ fabric   fabric_clk   0.833 ns     10 ns        pass-through flops only
 
 The two clocks are asynchronous, and no signal crosses between them.
 
-Both resets are active low and synchronous to their own clock. Each tile and
-the top level register the reset pin through two flops. On the second rising
-edge after the pin falls the pipelined reset is asserted, and from that edge on
-every valid and ready output of the cluster and of each tile is 0. The
-end-of-pass outputs ``spl_end`` and ``res_end`` are 0 whenever their valid is 0. The state is
-cleared on the third edge, and a transfer on the first or second edge is lost
-with the state it reached. After the pin rises the pipelined reset is released
-on the second rising edge. The table below states what each reset clears and its
-minimum length.
+Both resets are active low and synchronous to their own clock. The cluster
+registers each reset pin once, and then each tile and the top level take that
+register through two flops of their own. At the cluster's pins, the pipelined
+reset is asserted on the third rising edge after the pin falls, and from that
+edge on every valid and ready output of the cluster and of each tile is 0. The
+end-of-pass outputs ``spl_end`` and ``res_end`` are 0 whenever their valid is
+0. The state is cleared on the fourth edge, and a transfer on the first three
+edges is lost with the state it reached. After the pin rises the pipelined
+reset is released on the third rising edge. At a tile's own reset pin each of
+these comes one edge earlier. A pin that is low at one rising edge is enough,
+so the minimum lengths in the table below leave a margin of 15 cycles. The
+table states what each reset clears and its minimum length.
 
 ============== ============================================ ====================
 Reset          Clears                                       Minimum low time
@@ -66,9 +69,9 @@ aggregation running. Transfers accepted before the core reset takes hold are
 discarded, with any batch that was in progress. The SRAM contents are not
 cleared and are never read before they are written in a new batch.
 
-``edge_ready`` can be 1 from the second rising edge after the core reset pin
+``edge_ready`` can be 1 from the third rising edge after the core reset pin
 rises, so an edge beat can be accepted in the first cycle after the reset ends.
-``wb_valid`` is 0 from the second rising edge after the pin falls until the
+``wb_valid`` is 0 from the third rising edge after the pin falls until the
 next batch produces a result.
 
 3. Cluster ports

@@ -439,9 +439,16 @@ changes that figure little. The testbench figure includes the tiles and is not
 the same measurement as either model column.
 
 ``N`` = 2 is the smallest node depth at which a node emits every cycle with
-registered occupancy. ``S`` = 8 lets the last pass of two long runs reach one
-record a cycle. The other alternatives below were run with the options of the
-same command.
+registered occupancy. ``S`` = 8 keeps the last pass of two long runs near one
+record a cycle. In the steady window the cycle model gives 0.95 to 1.00
+records a cycle over seeds 1 to 8 (1.00 with seed 1, listed below), and the
+RTL gives 0.96 to 1.00 on the same eight key sets (testbench run
+``forecast``, 0.99 on the seed-1 keys), because the read-ahead ranks runs on
+the upper 8 key bits only and gives ties to the lowest leaf, so the staging
+can fill with one leaf's records while another leaf runs dry. The testbench
+holds every tile to at least 0.95 records a cycle in that window. The other
+alternatives below were run with the options of the same command, with seed
+1.
 
 ====================== ============ =================== =========================
 Options                Peak steady  Random keys, pass 0 Last pass of 2 runs,
@@ -950,4 +957,28 @@ in the sign-off runs on it, and CI runs the coverage check from the freeze on.
 A later RTL change needs a reason from a report, a review case or a failing
 test, given in its commit. The setup misses of run r17 inside the tile (the
 refill stage's valid flags to the leaf heads, 19 logic levels) are such a
-reason if no ECO closes them.
+reason if no ECO closes them. The one RTL change since the freeze is such a
+change: commit efa90f5 registers each reset once in the cluster (review cases
+C1 and C2, run r21).
+
+Three mutants of the sign-off's draw survive the benches, and none shows at a
+port. They are listed below with the reason.
+
+========== ===================================================================
+Mutant     Reason it survives
+========== ===================================================================
+tile 94    A one-record pair for leaf 5 waits until the leaf's head empties.
+           The condition occurs only while the merge tree is full, so the
+           delay is hidden: spill writes and cycle counts were identical to
+           the design in all twelve runs and nine further streams built to
+           provoke it.
+tile 109   Order bit [1][6] of the refill staging never decides anything,
+           because the lowest-numbered eligible entry always moves first and
+           whatever blocks entry 1 also blocks entry 6. The mutant is
+           equivalent.
+cluster 8  One clock gate in tile 0's node 1 is held open, so its register
+           reloads every cycle. A full head reloads its own value and an
+           empty head's value is never marked valid, so only power changes.
+           The specification states gating only for reset, which the mutant
+           keeps.
+========== ===================================================================

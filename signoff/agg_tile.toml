@@ -73,3 +73,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace plain flops before placement and chains are stitched after global placement"
+
+# ======================================================================
+# Testbenches
+# ======================================================================
+
+# The cluster testbench tests every tile where it stands. This one drives
+# the tile's own ports, with refill timing that the cluster's spill
+# controllers never produce, such as a pass end right behind the final refill.
+[[extra_bench]]
+top       = "agg_tile_tb"
+files     = ["tb/agg_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+seed=1", "+seed=2"]

@@ -14,12 +14,23 @@ module agg_cluster_tb;
     localparam int MAX_CYCLES  = 200000;
     localparam int STALL_LIMIT = 4000;
 
+    // The cluster registers each reset pin once ahead of the two-flop
+    // pipeline, so outputs are cleared from the third edge after the first
+    // low sample and may rise again from the third edge after the first
+    // high sample.
+    localparam int RESET_DELAY = 3;
+
     // Batch flags in the batch line
     localparam int FLAG_DUAL         = 48;
     localparam int FLAG_RANDOM_GAPS  = 49;
     localparam int FLAG_RANDOM_READY = 50;
     localparam int FLAG_RESET        = 51;
     localparam int FLAG_TILE_RATE    = 52;
+    localparam int FLAG_STEADY_RATE  = 53;
+
+    // Steady window of a last pass: its 16th to its 16th-last record
+    localparam int WINDOW_MARGIN     = 16;
+    localparam int MAX_TILE_RECORDS  = 256;
 
     localparam logic [3:0] TYPE_EDGE  = 4'h1;
     localparam logic [3:0] TYPE_FLUSH = 4'h2;
@@ -110,7 +121,8 @@ module agg_cluster_tb;
         return int'(batch_memory[batch + 1][80 + 32 * tile +: 16]);
     endfunction
 
-    // Least records a cycle for each tile's last pass, in hundredths
+    // Least records a cycle for each tile's last pass or its steady window,
+    // in hundredths
     function automatic int batch_tile_rate(int batch);
         return int'(batch_memory[batch + 1][63:56]);
     endfunction
@@ -198,7 +210,7 @@ module agg_cluster_tb;
     logic         wb_ready_next = 1'b0;
 
     // Reset pin history, bit j is the sample j edges ago
-    logic [3:0] core_pin_history = '0;
+    logic [RESET_DELAY:0] core_pin_history = '0;
     int         core_samples = 0;
     int         core_low_left = 20;
     logic       in_abort = 1'b0;
@@ -214,6 +226,7 @@ module agg_cluster_tb;
     int   received [TILES];
     int   tile_first_record [TILES];
     int   tile_last_record  [TILES];
+    int   record_cycle [TILES][MAX_TILE_RECORDS];
     int   open_flushes = 0;
     logic wb_pending = 1'b0;
     logic [255:0] wb_pending_data = '0;
@@ -340,6 +353,9 @@ module agg_cluster_tb;
             tile_first_record[tile] = cycle;
         end
         tile_last_record[tile] = cycle;
+        if (received[tile] < MAX_TILE_RECORDS) begin
+            record_cycle[tile][received[tile]] = cycle;
+        end
         received[tile]++;
         batch_records[check_batch]++;
         if (first_record_cycle[check_batch] < 0) begin
@@ -370,9 +386,43 @@ module agg_cluster_tb;
         end
     endfunction
 
+    // The record that opens the window is not counted, as in the edge window
+    function automatic void check_steady_rates();
+        int first;
+        int last;
+        int cycles;
+        int least;
+
+        least = batch_tile_rate(check_batch);
+
+        for (int tile = 0; tile < TILES; tile++) begin
+            if (received[tile] < 2 * WINDOW_MARGIN + 1) begin
+                continue;
+            end
+            if (received[tile] > MAX_TILE_RECORDS) begin
+                fail($sformatf("batch %0d tile %0d: %0d records, more than the window can hold",
+                               check_batch, tile, received[tile]));
+                continue;
+            end
+            first = WINDOW_MARGIN - 1;
+            last = received[tile] - WINDOW_MARGIN;
+            cycles = record_cycle[tile][last] - record_cycle[tile][first];
+            $display("batch %0d tile %0d: steady window records %0d to %0d, %0d records in %0d cycles, %0.3f a cycle",
+                     check_batch, tile, first, last, last - first, cycles,
+                     real'(last - first) / real'(cycles));
+            if (100 * (last - first) < least * cycles) begin
+                fail($sformatf("batch %0d tile %0d: steady window at %0d records in %0d cycles, below %0d.%02d a cycle",
+                               check_batch, tile, last - first, cycles, least / 100, least % 100));
+            end
+        end
+    endfunction
+
     function automatic void check_end_of_batch();
         if (batch_flag(check_batch, FLAG_TILE_RATE)) begin
             check_tile_rates();
+        end
+        if (batch_flag(check_batch, FLAG_STEADY_RATE)) begin
+            check_steady_rates();
         end
         for (int tile = 0; tile < TILES; tile++) begin
             if (received[tile] != record_count(check_batch, tile)) begin
@@ -559,22 +609,22 @@ module agg_cluster_tb;
 
         cycle++;
         core_samples++;
-        core_pin_history = {core_pin_history[2:0], core_rst_n};
+        core_pin_history = {core_pin_history[RESET_DELAY-1:0], core_rst_n};
         edge_transfer = edge_valid && edge_ready;
         wb_transfer = wb_valid && wb_ready;
 
-        // Outputs cleared from the second edge after the pin falls
-        if (core_samples >= 3 && !core_pin_history[2]) begin
+        // Outputs cleared while the pipelined reset is asserted
+        if (core_samples > RESET_DELAY && !core_pin_history[RESET_DELAY]) begin
             if (edge_ready || wb_valid) begin
                 fail($sformatf("edge_ready %0d wb_valid %0d while the core reset is held",
                                edge_ready, wb_valid));
             end
         end
 
-        if (core_samples >= 3) begin
+        if (core_samples > RESET_DELAY) begin
 
             // Writeback valid held with stable data
-            if (wb_pending && core_pin_history[2]) begin
+            if (wb_pending && core_pin_history[RESET_DELAY]) begin
                 if (!wb_valid) begin
                     fail("wb_valid fell before the beat was taken");
                 end else if (wb_data != wb_pending_data) begin
@@ -624,7 +674,7 @@ module agg_cluster_tb;
         end
 
         // Core reset has taken hold: restart the oldest unfinished batch
-        if (core_samples >= 3 && !core_pin_history[2]) begin
+        if (core_samples > RESET_DELAY && !core_pin_history[RESET_DELAY]) begin
             if (!in_abort) begin
                 in_abort = 1'b1;
                 wb_pending = 1'b0;
@@ -642,11 +692,16 @@ module agg_cluster_tb;
                 end
                 drive_gap = 0;
             end
-        end else if (in_abort && core_pin_history[2]) begin
+        end else if (in_abort && core_pin_history[RESET_DELAY]) begin
             in_abort = 1'b0;
             if (core_samples > 8) begin
                 $display("core reset ends at cycle %0d: edge beat offered %0d, accepted %0d",
                          cycle, edge_valid, edge_transfer);
+            end
+
+            // First cycle after the reset ends
+            if (edge_valid && !edge_transfer) begin
+                fail("edge beat offered in the first cycle after the core reset was not accepted");
             end
             last_progress = cycle;
         end
@@ -804,7 +859,7 @@ module agg_cluster_tb;
     logic         fabric_pin_next = 1'b0;
     logic [135:0] fbus_l_next = '0;
     logic [135:0] fbus_r_next = '0;
-    logic [2:0]   fabric_pin_history = '0;
+    logic [RESET_DELAY:0] fabric_pin_history = '0;
     logic [135:0] left_stage  [4];
     logic [135:0] right_stage [4];
     logic         stages_known = 1'b0;
@@ -830,7 +885,7 @@ module agg_cluster_tb;
 
     always @(posedge fabric_clk) begin
         fabric_samples++;
-        fabric_pin_history = {fabric_pin_history[1:0], fabric_rst_n};
+        fabric_pin_history = {fabric_pin_history[RESET_DELAY-1:0], fabric_rst_n};
 
         // Every output bit in every cycle once the first reset has cleared the stages
         if (stages_known) begin
@@ -841,8 +896,8 @@ module agg_cluster_tb;
             fabric_checks++;
         end
 
-        // Four registers, cleared from the third edge after the pin falls
-        if (fabric_samples >= 3 && !fabric_pin_history[2]) begin
+        // Four registers, cleared while the pipelined reset is asserted
+        if (fabric_samples > RESET_DELAY && !fabric_pin_history[RESET_DELAY]) begin
             for (int stage = 0; stage < 4; stage++) begin
                 left_stage[stage] = '0;
                 right_stage[stage] = '0;
@@ -873,3 +928,4 @@ module agg_cluster_tb;
     end
 
 endmodule
+

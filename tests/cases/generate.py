@@ -12,6 +12,7 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import agg_model as model
+import cycle_model
 
 COMMAND = "python3 tests/cases/generate.py"
 
@@ -21,11 +22,13 @@ FLAG_RANDOM_GAPS = 1 << 1
 FLAG_RANDOM_READY = 1 << 2
 FLAG_RESET = 1 << 3
 FLAG_TILE_RATE = 1 << 4
+FLAG_STEADY_RATE = 1 << 5
 
 
-# Last-pass rate floor of every tile, in hundredths of a record a cycle
-def tile_rate(least):
-    return FLAG_TILE_RATE | round(100 * least) << 8
+# Last-pass rate floor of every tile, in hundredths of a record a cycle, over
+# the whole pass or over its steady window (16th to 16th-last record)
+def tile_rate(least, steady=False):
+    return (FLAG_STEADY_RATE if steady else FLAG_TILE_RATE) | round(100 * least) << 8
 
 TILE_SPAN = 8192
 
@@ -312,6 +315,22 @@ def dealt_queues(stream, counts, span):
     return queues
 
 
+# Two runs of 64 records per tile in the last pass at W = 2, with the keys of
+# the cycle model's later-pass table for seed t + 1, so that tile 0 holds the
+# very runs of its seed-1 row. The first 64 edges of a tile end up as run 0
+# and the next 64 as run 1.
+def model_run_queues(stream):
+    queues = []
+    for tile in range(model.TILES):
+        words, _ = cycle_model.random_run_words(random.Random(tile + 1), 2, 64)
+        keys = [TILE_SPAN * tile + word[0] for word in words]
+        runs = [keys[:64], keys[64:]]
+        for run in runs:
+            stream.random.shuffle(run)
+        queues.append(runs[0] + runs[1])
+    return queues
+
+
 def run_backpressure():
     stream = Stream(14)
     stream.balanced(24, combine=False)
@@ -338,6 +357,12 @@ def run_forecast():
     for shift, steps in ((0, (16, 1)), (2, (8, 4)), (4, (1, 2))):
         stream.packed(forecast_queues(stream, lambda tile: (tile + shift) % model.F, steps))
         stream.flush(tile_rate(0.85))
+
+    # Last pass of two long runs near one record a cycle in its steady
+    # window: the cycle model's floor over seeds 1 to 8
+    stream.config(0x08, 0x32)
+    stream.packed(model_run_queues(stream))
+    stream.flush(tile_rate(0.95, steady=True))
     return stream
 
 
