@@ -11,9 +11,9 @@ Oriel-AGG design review
 
 The design was reviewed against its requirements before design work, for
 ordinary operation, limits, errors, mode changes and budgets (cases O, R and
-B). Cases L1 to L14 came up in later changes to the architecture, and cases
-C1 to C3 in a review of the first routed runs ahead of closure, and are kept
-in the same form. Each finding is listed below with its failing case, its
+B). Cases L1 to L14 came up in later changes to the architecture, cases C1 to
+C3 in a review of the first routed runs ahead of closure, and cases C4 to C10
+in the closure runs, and are kept in the same form. Each finding is listed below with its failing case, its
 severity, the fix in the Oriel-AGG design specification and the run that
 covers it. Bench runs carry the testbench's run names, and model checks are
 the checks of the reference and cycle models.
@@ -342,6 +342,77 @@ the checks of the reference and cycle models.
        orientations (specification, section 9).
      - sign-off IR at both levels, ``checks/tile_m6_drop.py``,
        ``checks/ir_total.py``
+   * - C4
+     - The routed tile's registers spread over 64.1 ps at SS against
+       26.6 ps at its clock tree stage (run r22). Four H-tree nets of 11 to
+       16 loads over a 70 to 80 um box were routed 108 to 195 um, mostly on
+       M4 and M5, and reached the far gates up to 48 ps later than the
+       estimate. The spread set the tile's worst setup paths and most of
+       its 8,453 hold buffers.
+     - high
+     - Every tile clock net above the leaves whose loads span more than
+       40 um gets a level of buffers, one per group of four loads
+       (specification, section 8). Run r23: spread 40.3 ps routed, setup
+       -5.9 ps on 15 endpoints, 3,667 hold buffers, IR 0.298%.
+     - ``checks/clock_trees.tcl`` and the tile's sign-off (r23),
+       ``checks/cell_account.tcl``
+   * - C5
+     - The tile's timing views carry one arc a pin, the longest, so the
+       cluster's sign-off reads hold at the tile outputs with the longest
+       clock-to-output: 66 ps to spare where flat timing read -59.3 ps on
+       ``pop_report`` to the spill controllers (run r21).
+     - high
+     - The tile holds its core outputs 60 ps and its fabric outputs 25 ps
+       past its mean register arrival (specification, section 10).
+     - flat timing at SS and FF
+   * - C6
+     - The tree builder leaves gated branches off the free one both ways.
+       A copy of ``head_write``'s gate launched 95 ps late (-132.9 ps), and
+       early gates had their leaves padded below the gate, which left the
+       gate's clock pin early, so ``wb_ready`` into a collector gate missed
+       by 89.6 ps (run r21).
+     - high
+     - Each clock gate is moved as a whole by the mean of its registers:
+       lifted up its branch when late, delayed ahead of its clock pin when
+       early (specification, section 8).
+     - cluster sign-off slack
+   * - C7
+     - One distributor leaf net ran 136 um along a tile's pins from one
+       buffer, and its flops' clock pins reached 160.9 ps of slew at TT
+       against 60 ps (run r21).
+     - medium
+     - A clock net whose loads span more than 45 um gets copies of its
+       driver on the same input net, one per 40 um of span (specification,
+       section 8).
+     - cluster sign-off clocks
+   * - C8
+     - The cluster balanced its registers to the tile's latency estimated at
+       the tile's clock tree stage with the flow's port drivers (224.9 ps at
+       SS in run r23), while the routed tile's view reads 204.1 ps, so the
+       cluster's registers would have run about 20 ps late against the
+       tiles'.
+     - medium
+     - The abstract stage writes the mean register latency that each view
+       sees, and the cluster balances to it (specification, section 8).
+     - cluster sign-off port skew, flat timing
+   * - C9
+     - The floorplan check held the gap between each tile and its SRAM to
+       the 10 um of the channels between tiles, and judged the tile's
+       utilization on the routed tile, where hold and repair cells count.
+     - low
+     - The check judges utilization at the clock tree stage and reports the
+       routed figure, holds channels between tiles to 10 um, and holds each
+       SRAM to a 224 um reach derived from the refill read's budget
+       (specification, section 7.6).
+     - ``tests/test_floorplan_figures.py``
+   * - C10
+     - Specification section 5.1 stated one record a cycle for the last pass
+       of two long runs from the cycle model's seed 1 alone. Over seeds 1 to
+       8 the model gives 0.95 to 1.00 and the RTL 0.96 to 1.00.
+     - low
+     - The section states the range and its cause, and the testbench holds
+       every tile to 0.95 in the steady window.
+     - ``forecast``
 
 2. Findings by run
 ==================
@@ -358,16 +429,19 @@ Run                                        Findings
 ``corner_beats``                           O3, R2, B6, L1
 ``config``                                 R2, L4
 ``backpressure``                           R1
-``core_reset``, ``fabric_reset``           R4
-``both_resets``                            R1, R4
+``core_reset``, ``fabric_reset``           R4, C2
+``both_resets``                            R1, R4, C2
 ``overflow``                               R5, L6
-the cluster IR run                         B1
-the placed and routed tile runs            B2, B3, L9, L11
+``forecast``                               C10
+the cluster IR run                         B1, C3
+the placed and routed tile runs            B2, B3, L9, L11, C4
 the first placed cluster run               B3, L7
 the cluster clock tree run                 L12
 the cluster global route run               L13
-the routed cluster run                     L14
-flat timing of the routed cluster          B4
+the routed cluster run                     L14, C1, C6, C7, C8
+flat timing of the routed cluster          B4, C1, C2, C5, C8
 the cluster floorplan run                  L2
 the reset X check                          L10
+the floorplan figures test                 C9
+the IR checks' tests                       C3
 ========================================== ==========================================
