@@ -39,6 +39,7 @@ r19    agg_cluster  groute    2d62db2 -108.4     -2,893.6  -249/-203.2 0        
 r20    agg_tile     signoff   2d62db2 -14.2      -503.2    27.5 / 6.6  0        0     5,507.0     37,486
 r21    agg_cluster  signoff   154cfad -132.9     -14,320   -277/-229.6 0        2     10,767.4    78,990
 r22    agg_tile     signoff   f2ae75b -21.9      -157.9    21.9 / 3.2  0        0     5,467.9     38,147
+r23    agg_tile     signoff   0fe1bac -5.9       -30.9     25.8 / 9.0  0        0     5,117.2     33,370
 ====== ============ ========= ======= ========== ========= =========== ======== ===== =========== =========
 
 Run r03 is a synthesis-only count of the top's own logic (tiles as black boxes,
@@ -65,7 +66,8 @@ hold at SS is the flow's. Run r21 is the cluster's detailed route from r19's
 global route with the tile-edge straps trimmed (route B), its GDS and its full
 sign-off; its area is the flow's count. Run r22 rebuilds the tile from
 synthesis with the committed flow in a scratch folder; its hold at SS is the
-flow's.
+flow's. Run r23 is the tile with a buffer level on its upper clock nets, built
+in the build folder; its hold at SS is the flow's.
 
 2. Records
 ==========
@@ -92,4 +94,5 @@ r19      r19-cluster-routed.rst             cluster 450 um wide, pass-through wi
 r20      r20-tile-eco-guides.rst            ECO keeps the guides and runs two rounds
 r21      r21-cluster-signoff.rst            strap ends trimmed at the tiles' pin edge, wires as wide as pins
 r22      r22-tile-rebuilt.rst               tile views to be rebuilt from the committed flow
+r23      r23-tile-clock.rst                 upper clock nets rebuffered, tile of record for the cluster
 ======== ================================== ==============================================
