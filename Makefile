@@ -266,6 +266,11 @@ ACTIVITY            ?= build/activity/agg_cluster_peak.saif
 SIGNOFF_agg_tile    ?= build/signoff/agg_tile
 SIGNOFF_agg_cluster ?= build/signoff/agg_cluster
 
+# Build folders of the runs of record, for a run kept aside while build/
+# moves on
+HANDOFF_FROM_agg_tile    ?= build/agg_tile
+HANDOFF_FROM_agg_cluster ?= build/agg_cluster
+
 # The tile build that the cluster was finished on, where build/agg_tile
 # holds a newer tile: its Liberty times the cluster's views and its
 # netlist joins the activity run.
@@ -275,9 +280,9 @@ HANDOFF_LEVELS  := agg_tile agg_cluster
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_ENV     := HANDOFF=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) TILE_VIEWS=$(TILE_VIEWS) THREADS=1
 HANDOFF_TOOL    := openroad -no_init -no_splash -exit -threads 1
-TILE_NETLIST    := $(if $(TILE_VIEWS),$(TILE_VIEWS),build/agg_tile)/6_final.v
+TILE_NETLIST    := $(if $(TILE_VIEWS),$(TILE_VIEWS),$(HANDOFF_FROM_agg_tile))/6_final.v
 
-export RUN_agg_tile RUN_agg_cluster SIGNOFF_agg_cluster
+export RUN_agg_tile RUN_agg_cluster SIGNOFF_agg_cluster HANDOFF_FROM_agg_tile HANDOFF_FROM_agg_cluster
 
 .PHONY: handoff handoff_files handoff_activity activity read_back_tests
 
@@ -297,13 +302,13 @@ define handoff_view
 $(HANDOFF)/lib/$(1)_$(2).lib:
 	@mkdir -p $(HANDOFF_WORK)/logs
 	@echo "handoff: $(1) view at $(2)"
-	@env LEVEL=$(1) CORNER=$(2) $(HANDOFF_ENV) $(HANDOFF_TOOL) flow/lib/handoff_views.tcl \
+	@env LEVEL=$(1) CORNER=$(2) HANDOFF_FROM=$(HANDOFF_FROM_$(1)) $(HANDOFF_ENV) $(HANDOFF_TOOL) flow/lib/handoff_views.tcl \
 	    > $(HANDOFF_WORK)/logs/views_$(1)_$(2).log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/logs/views_$(1)_$(2).log; exit 1; }
 
 $(HANDOFF_WORK)/read_back/$(1)_$(2).lib.log: $(HANDOFF)/lib/$(1)_$(2).lib
 	@mkdir -p $$(@D)
-	python3 checks/read_back_liberty.py $$< $(1) $(2) $(SIGNOFF_$(1)) build/$(1)/6_finish.odb > $$@.new \
+	python3 checks/read_back_liberty.py $$< $(1) $(2) $(SIGNOFF_$(1)) $(HANDOFF_FROM_$(1))/6_finish.odb > $$@.new \
 	    || { cat $$@.new; exit 1; }
 	@mv $$@.new $$@
 endef
@@ -315,30 +320,30 @@ $(HANDOFF)/lef/$(1).lef: $(HANDOFF)/lib/$(1)_SS.lib ;
 $(HANDOFF)/sdc/$(1).%.sdc:
 	@mkdir -p $(HANDOFF_WORK)/logs
 	@echo "handoff: $(1) constraints, $$*"
-	@env LEVEL=$(1) MODE=$$* $(HANDOFF_ENV) $(HANDOFF_TOOL) flow/lib/handoff_sdc.tcl \
+	@env LEVEL=$(1) MODE=$$* HANDOFF_FROM=$(HANDOFF_FROM_$(1)) $(HANDOFF_ENV) $(HANDOFF_TOOL) flow/lib/handoff_sdc.tcl \
 	    > $(HANDOFF_WORK)/logs/sdc_$(1)_$$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/logs/sdc_$(1)_$$*.log; exit 1; }
 
 $(HANDOFF)/netlist/$(1).v:
 	@mkdir -p $$(@D)
-	cp build/$(1)/6_final.v $$@
+	cp $(HANDOFF_FROM_$(1))/6_final.v $$@
 
 $(HANDOFF)/netlist/$(1)_pg.v:
 	@mkdir -p $$(@D)
-	cp build/$(1)/6_final_pg.v $$@
+	cp $(HANDOFF_FROM_$(1))/6_final_pg.v $$@
 
 $(HANDOFF)/spef/$(1)_%.spef:
 	@mkdir -p $$(@D)
-	cp build/$(1)/6_final.spef $$@
+	cp $(HANDOFF_FROM_$(1))/6_final.spef $$@
 
 $(HANDOFF_WORK)/read_back/$(1).lef.log: $(HANDOFF)/lef/$(1).lef
 	@mkdir -p $$(@D)
-	$(PYTHON_EXE) checks/read_back_layout.py $$< build/$(1)/6_finish.def > $$@.new || { cat $$@.new; exit 1; }
+	$(PYTHON_EXE) checks/read_back_layout.py $$< $(HANDOFF_FROM_$(1))/6_finish.def > $$@.new || { cat $$@.new; exit 1; }
 	@mv $$@.new $$@
 
 $(HANDOFF_WORK)/read_back/$(1).gds.log: $(HANDOFF)/gds/$(1).gds
 	@mkdir -p $$(@D)
-	$(PYTHON_EXE) checks/read_back_layout.py $$< build/$(1)/6_finish.def > $$@.new || { cat $$@.new; exit 1; }
+	$(PYTHON_EXE) checks/read_back_layout.py $$< $(HANDOFF_FROM_$(1))/6_finish.def > $$@.new || { cat $$@.new; exit 1; }
 	@mv $$@.new $$@
 endef
 
@@ -348,11 +353,11 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
 
 $(HANDOFF)/gds/agg_tile.gds:
 	@mkdir -p $(@D)
-	cp build/agg_tile/6_final.gds $@
+	cp $(HANDOFF_FROM_agg_tile)/6_final.gds $@
 
 $(HANDOFF)/gds/agg_cluster.gds: $(HANDOFF)/gds/agg_tile.gds
 	@mkdir -p $(HANDOFF_WORK)
-	$(PYTHON_EXE) flow/lib/handoff_gds.py build/agg_cluster/6_final.gds $< $@ $(HANDOFF_WORK)/gds.txt
+	$(PYTHON_EXE) flow/lib/handoff_gds.py $(HANDOFF_FROM_agg_cluster)/6_final.gds $< $@ $(HANDOFF_WORK)/gds.txt
 
 # The activity is handed over when make activity has passed and left
 # its record beside the SAIF file
@@ -379,8 +384,8 @@ handoff_files: $(HANDOFF_FILES) handoff_activity
 # Peak workload on the final netlists, SAIF for power and IR
 activity:
 	@mkdir -p $(dir $(ACTIVITY))
-	env THREADS=$(THREADS) python3 flow/lib/handoff_activity.py $(ACTIVITY) build/agg_cluster/6_final.v $(TILE_NETLIST)
+	env THREADS=$(THREADS) python3 flow/lib/handoff_activity.py $(ACTIVITY) $(HANDOFF_FROM_agg_cluster)/6_final.v $(TILE_NETLIST)
 
 # Each read-back fails on a corrupted copy of its view
 read_back_tests:
-	env HANDOFF=$(HANDOFF) SIGNOFF_agg_tile=$(SIGNOFF_agg_tile) python3 -m pytest -q tests/test_read_back.py
+	env HANDOFF=$(HANDOFF) SIGNOFF_agg_tile=$(SIGNOFF_agg_tile) HANDOFF_FROM_agg_tile=$(HANDOFF_FROM_agg_tile) python3 -m pytest -q tests/test_read_back.py

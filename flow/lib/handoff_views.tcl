@@ -9,6 +9,11 @@ source flow/lib/settings.tcl
 source flow/$::env(LEVEL)/setup.tcl
 source flow/lib/platform.tcl
 
+# HANDOFF_FROM names the build folder of the run of record
+if {[info exists ::env(HANDOFF_FROM)] && $::env(HANDOFF_FROM) ne ""} {
+    set flow(build) $::env(HANDOFF_FROM)
+}
+
 set corner $::env(CORNER)
 set out    $::env(HANDOFF)
 set work   $::env(HANDOFF_WORK)
@@ -56,7 +61,7 @@ foreach line $lines {
     lappend kept $line
 }
 
-set view_sdc $work/$top.func.view.sdc
+set view_sdc $work/$top.func.$corner.view.sdc
 set target [open $view_sdc w]
 puts $target [join $kept \n]
 close $target
