@@ -618,8 +618,9 @@ the distributor sit at each tile's row.
 
 The cluster pins sit on the edges that the Oriel-AGG interface datasheet,
 section 3, names. The edge stream, ``core_clk``, ``core_rst_n`` and the scan
-pins are placed across the spine's south edge on M5 and M7. The writeback,
-``fabric_clk`` and ``fabric_rst_n`` are placed across the spine's north edge.
+pins are placed across the spine's south edge on M5. The writeback,
+``fabric_clk`` and ``fabric_rst_n`` are placed across the spine's north edge,
+also on M5.
 ``fbus_l_in`` and ``fbus_r_in`` sit on the north edge above their tile
 column, and ``fbus_l_out`` and ``fbus_r_out`` on the south edge below it, each
 bit at the x of its tile pins.
@@ -628,8 +629,9 @@ The tile's core ports sit on its spine edge (west in R0) on M4 and M6, with
 records crossing the tile east to west on M6. ``fbn_data`` and ``fbs_data``
 sit on the north and south edges on M5, bit ``k`` at the same x on both, so a
 column connects with straight wires across the channels. The cluster flow
-draws these wires itself ahead of detailed routing, since the router finds no
-access point on those pins under the tile abstract's full-area obstructions.
+draws these wires itself ahead of detailed routing, since the router found no
+access point on those pins under the full-area obstructions of the tile
+abstract of run r17.
 The tile's scan and reset pins sit on its spine edge between the ingress and
 clock pins.
 
