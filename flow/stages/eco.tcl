@@ -50,6 +50,10 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
+set pins_before [dict create]
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [llength [$net getITerms]]
+}
 
 # The level's route hooks are read ahead of the repair, so that nets the
 # hooks draw themselves stay out of it.
@@ -100,8 +104,13 @@ set rerouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     if {$eco(reroute) eq "touched"} {
-        set touched 0
+        # New nets, nets that gained or lost pins (a removed buffer joins
+        # two), and nets on new or resized cells
+        set name [$net getName]
+        set touched [expr {![dict exists $pins_before $name] ||
+                           [dict get $pins_before $name] != [llength [$net getITerms]]}]
         foreach iterm [$net getITerms] {
+            if {$touched} break
             set name [[$iterm getInst] getName]
             if {![dict exists $before $name] || [dict get $before $name] ne [[[$iterm getInst] getMaster] getName]} {
                 set touched 1
