@@ -200,7 +200,11 @@ ir_map:
 	python3 checks/ir_map.py agg_cluster
 
 tile_m6_drop:
-	python3 checks/tile_m6_drop.py
+	@mkdir -p build/checks/tile_m6_drop
+	python3 checks/tile_m6_drop.py > build/checks/tile_m6_drop/tile_m6_drop.txt.new \
+	    || { cat build/checks/tile_m6_drop/tile_m6_drop.txt.new; exit 1; }
+	@mv build/checks/tile_m6_drop/tile_m6_drop.txt.new build/checks/tile_m6_drop/tile_m6_drop.txt
+	@cat build/checks/tile_m6_drop/tile_m6_drop.txt
 
 ir_total:
 	python3 checks/ir_total.py
