@@ -105,17 +105,20 @@ document check.
 | Command | What it does |
 |---|---|
 | `make test` | the landing checks: reference model tests, document check, bench, mutants and coverage at both levels, the tile through global placement, the floorplan check and early sign-off at both levels; ends with a pass/fail count |
-| `make place LEVEL=agg_tile` | one stage of the flow (`synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco`, `finish`, `abstract`) for one level; the ECO stage runs two rounds on the routed database ahead of fill and extraction |
-| `make checks` | the project's own checks: scan shift, reset X, flat timing, clock trees per corner, floorplan and layout figures, IR map, tile M6 drop estimate |
+| `make place LEVEL=agg_tile` | one stage of the flow (`synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco`, `finish`, `abstract`) for one level; the ECO stage runs on the routed database ahead of fill and extraction, two rounds rerouting the tile inside its guides and one at the cluster rerouting only the nets it touched |
+| `make checks` | the project's own checks: scan shift, reset X, flat timing, clock trees per corner, floorplan and layout figures, IR map with its worst instances, tile M6 drop, IR of each tile instance at 1.25 times the power, cells by kind at each stage |
+| `make activity` | the bench's peak workload on the final netlists of both levels, writing the SAIF activity for power and IR (not committed) |
+| `make handoff RUN_agg_tile=rNN RUN_agg_cluster=rNN` | the hand-off views of both levels in build/handoff (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, activity), each LEF, GDS and Liberty view read back, and a manifest naming run and commit |
+| `python3 flow/lib/signoff_report.py --run ... --commit ...` | writes doc/signoff_report.rst from both levels' sign-off results and the project's checks |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level and `make checks`; its run time goes to build/signoff_runtime.txt (not yet run end to end; the recorded stage times add up to about 5.5 hours at 8 threads) |
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification, interface datasheet, design review table |
+| doc/ | specification, interface datasheet, integration notes, design review table, IR and timing report |
 | rtl/ | SystemVerilog: rtl/tile, rtl/top, wrappers in rtl/common |
-| tb/, tests/cases/ | cluster testbench and its generated stimulus and expected results |
+| tb/, tests/cases/ | cluster and tile testbenches, and the generated stimulus and expected results |
 | model/ | bit-exact reference model and cycle model |
 | constraints/ | SDC per level and mode (func, shift) |
 | flow/ | Tcl flow library and per-level setup, floorplan, power grid, clock and ECO files |
