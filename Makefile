@@ -51,10 +51,13 @@ finish:    $(BUILD)/6_finish.odb
 eco:       $(BUILD)/5_eco.odb
 abstract:  $(BUILD)/$(LEVEL).lef
 
-# The tile's ECO stage runs two rounds, each rerouting the whole block
-# inside its guides; the cluster's one, rerouting the touched nets.
-# ECO=0 passes the routed database on.
-ECO ?= 1
+# The ECO stage runs two rounds, each rerouting the whole block inside
+# its guides. At the cluster that takes about an hour a round and has not
+# been run, so it is off by default there (ECO=1 runs one round). ECO=0
+# passes the routed database on.
+ECO_agg_tile    := 1
+ECO_agg_cluster := 0
+ECO ?= $(ECO_$(LEVEL))
 
 # Views come from the final database, or from an earlier stage so that
 # the level above can start (ABSTRACT_FROM=4_cts).

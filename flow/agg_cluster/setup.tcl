@@ -64,12 +64,6 @@ set route(adjust)      {M2 0.35 M3 0.2 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set route(rounds)      1                            ;# repair and route rounds at global route
 
 # ----------------------------------------------------------------------
-# ECO
-# ----------------------------------------------------------------------
-# One round, rerouting only the nets of new and resized cells
-set eco(reroute)       touched
-
-# ----------------------------------------------------------------------
 # Floorplan check targets
 # ----------------------------------------------------------------------
 set check(pin_sides)   {edge_* S core_clk S core_rst_n S scan_* S fbus_*_out S

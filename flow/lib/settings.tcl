@@ -96,11 +96,6 @@ set route(adjust)      {M2 0.35 M3 0.2 M4 0.2 M5 0.15 M6 0.15}
 set route(hold_margin) 10                                ;# ps
 
 # ----------------------------------------------------------------------
-# ECO
-# ----------------------------------------------------------------------
-set eco(reroute)       all                               ;# all nets, or only the touched ones
-
-# ----------------------------------------------------------------------
 # Finish and views
 # ----------------------------------------------------------------------
 set finish(fill)       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

@@ -50,10 +50,6 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
-set pins_before [dict create]
-foreach net [$block getNets] {
-    dict set pins_before [$net getName] [llength [$net getITerms]]
-}
 
 # The level's route hooks are read ahead of the repair, so that nets the
 # hooks draw themselves stay out of it.
@@ -91,41 +87,20 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 
-# In the tile every net loses its wires and is routed again inside its
-# guides, which are new only for the touched nets. A fresh global route of
-# the whole block moved the worst paths by 50 to 80 ps (-68.4 ps after
-# extraction, run r17), and keeping the untouched nets' wires left pins
-# outside their guides and 776,595 violations (run r16). With the guides
-# kept the same round read -17.7 ps (run r20). The cluster's full detailed
-# route takes about an hour, so there only the nets of new and resized
-# cells are routed again (eco(reroute) touched).
+# Every net loses its wires and is routed again inside its guides, which
+# are new only for the touched nets. A fresh global route of the whole
+# block moved the worst paths by 50 to 80 ps (-68.4 ps after extraction,
+# run r17), and keeping the untouched nets' wires left pins outside their
+# guides and 776,595 violations (run r16). With the guides kept the same
+# round read -17.7 ps (run r20). At the cluster, rerouting only the nets
+# of new and resized cells met the same fault again: 2,032,771 violations
+# at 20% of the first iteration (run r25).
 global_route -end_incremental -congestion_report_file $flow(reports)/$output.congestion.rpt -verbose
-set rerouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    if {$eco(reroute) eq "touched"} {
-        # New nets, nets that gained or lost pins (a removed buffer joins
-        # two), and nets on new or resized cells
-        set name [$net getName]
-        set touched [expr {![dict exists $pins_before $name] ||
-                           [dict get $pins_before $name] != [llength [$net getITerms]]}]
-        foreach iterm [$net getITerms] {
-            if {$touched} break
-            set name [[$iterm getInst] getName]
-            if {![dict exists $before $name] || [dict get $before $name] ne [[[$iterm getInst] getMaster] getName]} {
-                set touched 1
-                break
-            }
-        }
-        if {!$touched} continue
-    }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-    }
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco: wires of $rerouted nets destroyed ($eco(reroute))"
 estimate_parasitics -global_routing
 report_stage ${output}_global_route
 
