@@ -82,10 +82,10 @@ proc clone_clock_driver {net size} {
     $driver setLocation {*}[group_centre [lindex $groups 0]]
     set added 0
     foreach group [lrange $groups 1 end] {
-        set name "[$driver getName]_copy[incr ::clock_split_count]"
-        set copy [odb::dbInst_create $block [$driver getMaster] $name]
+        set count [incr ::clock_split_count]
+        set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_copy$count"]
         [$copy findITerm A] connect [$input getNet]
-        set copy_net [odb::dbNet_create $block $name]
+        set copy_net [odb::dbNet_create $block "[$net getName]_copy$count"]
         $copy_net setSigType CLOCK
         [$copy findITerm Y] connect $copy_net
         foreach item $group {

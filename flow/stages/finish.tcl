@@ -27,6 +27,22 @@ global_connect
 check_placement -verbose
 
 # ----------------------------------------------------------------------
+# Names
+# ----------------------------------------------------------------------
+# Verilog holds nets and instances in one name space. The cluster's clock
+# driver copies of run r25 named each new net like its buffer, which the
+# netlist could not hold and sign-off's extraction could not map, so such
+# a net takes a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] eq "NULL"} continue
+    $net rename "[$net getName]_net"
+    incr renamed
+}
+puts "nets renamed apart from instances: $renamed"
+
+# ----------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------
 # The DEF and database are written ahead of extraction, which drops the
