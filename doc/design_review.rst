@@ -12,8 +12,10 @@ Oriel-AGG design review
 The design was reviewed against its requirements before design work, for
 ordinary operation, limits, errors, mode changes and budgets (cases O, R and
 B). Cases L1 to L14 came up in later changes to the architecture, cases C1 to
-C3 in a review of the first routed runs ahead of closure, and cases C4 to C10
-in the closure runs, and are kept in the same form. Each finding is listed below with its failing case, its
+C3 in a review of the first routed runs ahead of closure, cases C4 to C10 in
+the closure runs, and cases T1 to T6 in a review of the near-square outline
+trial (run r24) against the requirements and this specification, and are kept
+in the same form. Each finding is listed below with its failing case, its
 severity, the fix in the Oriel-AGG design specification and the run that
 covers it. Bench runs carry the testbench's run names, and model checks are
 the checks of the reference and cycle models.
@@ -413,6 +415,115 @@ the checks of the reference and cycle models.
      - The section states the range and its cause, and the testbench holds
        every tile to 0.95 in the steady window.
      - ``forecast``
+   * - T1
+     - The edge stream enters the south edge and the writeback leaves the north
+       edge (requirement 7), and the specification holds the edge stream and
+       the configuration load until the end beat has left (section 4.10). In
+       the trial of the near-square outline the path from the ``wb_ready``
+       register in the north to the distributor in the south runs 375 um
+       against 320 um on the current outline. Its slack falls from -2.3 ps to
+       -50.9 ps at placement and from -42.1 ps to -123.5 ps after the clock
+       tree, so the 450 um tall cluster misses 1.06 GHz at SS by three times
+       the current miss. The loss from placement to the clock tree grows from
+       39.8 ps to 72.6 ps, so skew between the two ends of the register tree
+       is part of it.
+     - high
+     - The 450 um height cannot be taken with the frozen RTL. It needs a
+       register stage on this crossing, an RTL change whose reason is the
+       trial's timing report, and the interface datasheet must allow the cycle
+       that it adds before the stream reopens. Without that change the 360 um
+       height stays. The current outline still misses by 42.1 ps after the
+       clock tree and needs its own fix in either case.
+     - Flat timing at SS after routing on the chosen outline, worst path from
+       the ``wb_ready`` register, and a testbench run with a batch directly
+       behind a FLUSH
+   * - T2
+     - Requirement 7 asks for a near-square tile at 52% utilization. Four rows
+       in 360 um give a 90 um row pitch and cap the tile at 88.02 um, and the
+       9,551 um2 core that 52% needs (run r10) then makes it 113.40 um wide,
+       an aspect ratio of 1.29. A tile within 1.1 of square needs a height of
+       about 95 um, and four such rows do not fit in 360 um, so the next
+       height on the 90 um bump period is 450 um. The current outline
+       therefore cannot be near square at ``F`` = 6, and section 7.2 describes
+       the width-only growth without saying that it departs from the
+       requirement.
+     - medium
+     - A decision for the architects between a 450 um tall cluster with the
+       fix of T1 and the current 360 um cluster with a tile of 1.29. If the
+       current outline stays, section 7.2 states the aspect ratio as a
+       departure from requirement 7, with the row pitch that a 360 um height
+       allows as its reason.
+     - Floorplan check in CI (outline, utilization, pin sides) against the
+       outline that the specification records
+   * - T3
+     - ``spl_data`` drives the SRAM write data pins straight from the tile's
+       port flops (section 10), and the tile holds its core outputs stable for
+       only 60 ps after its mean register arrival. Section 7.6 lets the SRAM
+       clock arrive up to 100 ps after the tile's registers (88 ps at SS in
+       run r21), and no rule bounds it for hold. A write data bit can then
+       change inside the SRAM's hold window. The trial read -82 ps of hold at
+       FF from tile 0 to SRAM 0's write data after global route.
+     - high
+     - Give the SRAM clock pins a window against the tile's mean register
+       latency at SS and FF, late by no more than the tile's 60 ps less the
+       SRAM's hold time and the 8 ps uncertainty, and rebalance the shares of
+       section 7.6 with the smaller late figure. Otherwise the cluster flow
+       repairs hold on the eight ``spl_data`` buses, with the added delay
+       counted in the 566 ps outside the tile.
+     - Cluster hold at FF after routing with extracted parasitics, flat
+       timing at FF, and the clock tree stage report of SRAM clock arrival
+       against the tile registers at SS and FF
+   * - T4
+     - The tile keeps its area but changes shape under the 45 um bumps. Each
+       tile covers 4 bumps (2 VDD, 2 VSS) instead of 6, so the eight tiles sit
+       under 32 of the 80 bumps instead of 48 at unchanged power. The 112.32 um
+       row pitch is not a multiple of the 90 um bump period, so the four rows
+       lie at 4.80, 27.12, 49.44 and 71.76 um against it and one row's worst
+       tile no longer stands for the others. If the cluster's drop at a tile
+       followed the bumps above it, the 1.238% at ``u_tile0`` (run r21, an
+       estimate) would become about 1.86%, over the cluster's 1.75% share. The
+       trial reports no IR result.
+     - medium
+     - Run the cluster's static IR on the proposed outline before it is
+       chosen, and keep the split of section 9.1 only if every tile instance
+       meets it. Otherwise add M8 and M9 pairs over the tiles.
+     - Cluster static IR at 1.25 times the peak power, ``checks/ir_total.py``
+       on all eight tile instances, ``checks/ir_map.py``
+   * - T5
+     - The M6 term of section 9.2 grows with the square of the distance from
+       a tile's M6 strap end to its last M7 tap. At 9 um tap spacing its
+       0.10% share allows about 8.5 um, against 6.81 um and 0.064% in run r21.
+       The draft starts the M7 straps at 3.338 um to clear the spine edges and
+       does not bound that distance. A strap of that series falls at
+       264.338 um, 0.022 um west of the right tiles' core at 264.360 um. If
+       the tile's straps end at its core and no via lands there, the next tap
+       is 8.98 um in and the term is about 0.11% on that rail. The table of
+       section 9.2 is still that of run r21.
+     - medium
+     - Choose the M7 start from the tap distance on both rails and both column
+       orientations, keeping it under 8.5 um (under 6.81 um keeps the present
+       figure), and redo the table of section 9.2 on the new positions.
+     - ``checks/tile_m6_drop.py`` on the cluster layout of the new outline
+   * - T6
+     - The cluster turns from 450 x 360 um to 360 x 450 um, so the chip places
+       its 16 clusters, the fabric bus abutments and the graph fetch unit
+       differently, and ``fbus_l_*`` and ``fbus_r_*`` move to x of 0.24 to
+       96.79 um and 263.28 to 359.83 um. The draft leaves section 7.4
+       unchanged, although the ingress and result buses now cross the SRAM
+       column between SRAMs, which face only the outer 9.7 um of each tile's
+       spine edge. It cites a tile limit of 10,000 um2 that neither document
+       gives, and it says the tile rows meet the 0.27 um cell rows, while the
+       4.800 um origin lies on the 0.192 um track grid only. Section 9 still
+       counts the bumps over a 450 x 360 um cluster. The trial stops at global
+       route, while the 132.8 um spine of case L13 did not route.
+     - low
+     - Integration accepts the new footprint and fabric pin positions before
+       the outline changes. Sections 7.4 and 9 are rewritten for it, the
+       10,000 um2 figure is sourced or dropped, and the row claim is limited
+       to the pitch.
+     - Detailed route and DRC of the cluster on the new outline, and a
+       comparison of the cluster abstract's pins against the integration
+       notes
 
 2. Findings by run
 ==================
@@ -444,4 +555,6 @@ the cluster floorplan run                  L2
 the reset X check                          L10
 the floorplan figures test                 C9
 the IR checks' tests                       C3
+the outline trial (r24)                    T1, T2, T4, T5, T6
+cluster hold at FF after routing           T3
 ========================================== ==========================================

@@ -601,6 +601,16 @@ the next multiple of the bump period above 270 um (design review, case L9).
 That spine did not route (case L13), and the cluster is one bump period
 wider, with a 222.8 um spine.
 
+The tile's aspect ratio of 1.29 departs from the near-square tile of the
+requirements, because four rows in a 360 um height cap the tile at 88.02 um.
+A near-square outline was tried before closure (run r24): a 96.552 x
+103.41 um tile in four rows 112.32 um apart in a 360 x 450 um cluster. Its
+global route had no overflow, but it placed at -50.9 ps against -2.3 ps and
+reached -123.5 ps against -42.1 ps after the clock tree, since the writeback
+ready input crosses a cluster 90 um taller to the distributor (review cases
+T1 and T2). The tile keeps its aspect ratio of 1.29 until that crossing gets
+a register stage.
+
 7.3 Spine
 ---------
 

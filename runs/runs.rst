@@ -40,6 +40,7 @@ r20    agg_tile     signoff   2d62db2 -14.2      -503.2    27.5 / 6.6  0        
 r21    agg_cluster  signoff   154cfad -132.9     -14,320   -277/-229.6 0        2     10,767.4    78,990
 r22    agg_tile     signoff   f2ae75b -21.9      -157.9    21.9 / 3.2  0        0     5,467.9     38,147
 r23    agg_tile     signoff   0fe1bac -5.9       -30.9     25.8 / 9.0  0        0     5,117.2     33,370
+r24    agg_cluster  groute    18a3723 -98.2      -11,889.2 -40.9/-82.1 0        n/a   11,660.0    not read
 ====== ============ ========= ======= ========== ========= =========== ======== ===== =========== =========
 
 Run r03 is a synthesis-only count of the top's own logic (tiles as black boxes,
@@ -67,7 +68,9 @@ global route with the tile-edge straps trimmed (route B), its GDS and its full
 sign-off; its area is the flow's count. Run r22 rebuilds the tile from
 synthesis with the committed flow in a scratch folder; its hold at SS is the
 flow's. Run r23 is the tile with a buffer level on its upper clock nets, built
-in the build folder; its hold at SS is the flow's.
+in the build folder; its hold at SS is the flow's. Run r24 is the near-square
+outline trial in a scratch folder, on tile views from the clock tree stage;
+its slack is the global route's.
 
 2. Records
 ==========
@@ -95,4 +98,5 @@ r20      r20-tile-eco-guides.rst            ECO keeps the guides and runs two ro
 r21      r21-cluster-signoff.rst            strap ends trimmed at the tiles' pin edge, wires as wide as pins
 r22      r22-tile-rebuilt.rst               tile views to be rebuilt from the committed flow
 r23      r23-tile-clock.rst                 upper clock nets rebuffered, tile of record for the cluster
+r24      r24-outline-trial.rst              current outline kept, wb_ready crossing the taller cluster
 ======== ================================== ==============================================
