@@ -57,6 +57,10 @@ def main():
     # ------------------------------------------------------------------
     sources = [ROOT / "checks" / "reset_x_tb.sv"]
     defines = []
+    # Control outputs are judged from the edge on which the pipelined reset
+    # asserts: the second at the tile, the third at the cluster, whose reset
+    # register adds one
+    first = 2 if level == "agg_tile" else 3
     if level == "agg_tile":
         sources.append(rvt_copy(netlist, "agg_tile"))
         expected = {f"agg_tile.{port}" for port in TILE_OUTPUTS}
@@ -76,6 +80,7 @@ def main():
     image = WORK / f"{level}.vvp"
     command = ["iverilog", "-g2012", "-o", str(image), "-s", "reset_x_tb", *defines,
                f"-Preset_x_tb.RESET_CYCLES={RESET_CYCLES}", f"-Preset_x_tb.IDLE_CYCLES={IDLE_CYCLES}",
+               f"-Preset_x_tb.FIRST_CYCLE={first}",
                *[str(source) for source in sources]]
     try:
         build = subprocess.run(command, capture_output=True, text=True, timeout=TIMEOUT)
@@ -119,7 +124,7 @@ def main():
             continue
         fail(f"unparsed line: {line}")
 
-    cycles = set(range(2, RESET_CYCLES + IDLE_CYCLES + 1))
+    cycles = set(range(first, RESET_CYCLES + IDLE_CYCLES + 1))
     errors = []
     if finished != RESET_CYCLES + IDLE_CYCLES:
         errors.append(f"simulation ended after {finished} cycles")
@@ -139,7 +144,7 @@ def main():
         print(f"FAIL  {error}")
     if errors:
         sys.exit(1)
-    print(f"PASS  {level}: every control output known from the second reset edge to {IDLE_CYCLES} cycles after release")
+    print(f"PASS  {level}: every control output known from reset edge {first} to {IDLE_CYCLES} cycles after release")
 
 
 if __name__ == "__main__":

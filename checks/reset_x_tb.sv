@@ -8,6 +8,7 @@ module reset_x_tb;
 
     parameter int RESET_CYCLES = 16;
     parameter int IDLE_CYCLES  = 50;
+    parameter int FIRST_CYCLE  = 2;
 
     reg core_clk     = 1'b0;
     reg fabric_clk   = 1'b0;
@@ -116,7 +117,7 @@ module reset_x_tb;
 
             // Outputs settle within the cycle, so they are read just before the next edge.
             #0.3;
-            if (cycle >= 2) begin
+            if (cycle >= FIRST_CYCLE) begin
 `ifdef CLUSTER
                 $display("value %0d edge_ready %b", cycle, edge_ready);
                 $display("value %0d wb_valid %b",   cycle, wb_valid);
