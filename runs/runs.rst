@@ -41,6 +41,7 @@ r21    agg_cluster  signoff   154cfad -132.9     -14,320   -277/-229.6 0        
 r22    agg_tile     signoff   f2ae75b -21.9      -157.9    21.9 / 3.2  0        0     5,467.9     38,147
 r23    agg_tile     signoff   0fe1bac -5.9       -30.9     25.8 / 9.0  0        0     5,117.2     33,370
 r24    agg_cluster  groute    18a3723 -98.2      -11,889.2 -40.9/-82.1 0        n/a   11,660.0    not read
+r25    agg_cluster  signoff   abbfbba -92.1      -7,314    -22.4/-25.9 0        28    10,557.4    68,304
 ====== ============ ========= ======= ========== ========= =========== ======== ===== =========== =========
 
 Run r03 is a synthesis-only count of the top's own logic (tiles as black boxes,
@@ -70,7 +71,9 @@ synthesis with the committed flow in a scratch folder; its hold at SS is the
 flow's. Run r23 is the tile with a buffer level on its upper clock nets, built
 in the build folder; its hold at SS is the flow's. Run r24 is the near-square
 outline trial in a scratch folder, on tile views from the clock tree stage;
-its slack is the global route's.
+its slack is the global route's. Run r25 is the cluster rebuilt from
+synthesis on r23's views with the reset registers, routed without an ECO
+round, with its full sign-off; its area and instances are sign-off's count.
 
 2. Records
 ==========
@@ -99,4 +102,5 @@ r21      r21-cluster-signoff.rst            strap ends trimmed at the tiles' pin
 r22      r22-tile-rebuilt.rst               tile views to be rebuilt from the committed flow
 r23      r23-tile-clock.rst                 upper clock nets rebuffered, tile of record for the cluster
 r24      r24-outline-trial.rst              current outline kept, wb_ready crossing the taller cluster
+r25      r25-cluster-closure.rst            fabric budgets and clocks close, routed clock branches to be split
 ======== ================================== ==============================================

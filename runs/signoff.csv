@@ -1,7 +1,7 @@
 name,figure,value
 agg_cluster,bench_batch_cycles,1044
 agg_cluster,bench_batch_edges_per_cycle,1.962
-agg_cluster,bench_cycles,1107
+agg_cluster,bench_cycles,1108
 agg_cluster,bench_dual_last_pass_records_per_cycle,1.624
 agg_cluster,bench_edges_per_cycle,16
 agg_cluster,bench_flush_to_first_record_cycles,308
@@ -13,21 +13,21 @@ agg_cluster,bench_middle_pass_records_per_cycle,0.487
 agg_cluster,bench_random_beats_edges_per_cycle,6.87
 agg_cluster,bench_random_keys_edges_per_cycle,9.6
 agg_cluster,bench_single_last_pass_records_per_cycle,0.793
-agg_cluster,bench_steady_end_ns,127.168
-agg_cluster,bench_steady_start_ns,36.544
+agg_cluster,bench_steady_end_ns,128.112
+agg_cluster,bench_steady_start_ns,37.488
 agg_cluster,bench_writeback_records_per_cycle,1.687
-agg_cluster,cell_area_um2,10418.9
+agg_cluster,cell_area_um2,10557.4
 agg_cluster,core_area_um2,161224
 agg_cluster,die_area_um2,162000
 agg_cluster,excepted_endpoints,0
 agg_cluster,exceptions,2
-agg_cluster,hold_slack_ns,-0.277155
+agg_cluster,hold_slack_ns,-0.025892
 agg_cluster,period_ns,0.943
-agg_cluster,power_mw,147.352
-agg_cluster,setup_slack_ns,-0.132925
-agg_cluster,synth_cells,47091
-agg_cluster,timed_endpoints,44458
-agg_cluster,wire_length_um,1.81524e+06
+agg_cluster,power_mw,145.82
+agg_cluster,setup_slack_ns,-0.092125
+agg_cluster,synth_cells,47125
+agg_cluster,timed_endpoints,44466
+agg_cluster,wire_length_um,1.84686e+06
 agg_tile,bench_batch_cycles,1044
 agg_tile,bench_batch_edges_per_cycle,1.962
 agg_tile,bench_cycles,1107
