@@ -11,9 +11,9 @@ records on a 256-bit writeback port. The design is hardened at two levels:
 `agg_tile`, placed eight times, and the top level `agg_cluster`, which holds the
 tiles, eight `fakeram_256x128` macros and the shared logic.
 
-![Routed cluster: tiles in two columns, SRAMs and shared logic in the spine](runs/pictures/agg_cluster_finish_r21.png)
+![Routed cluster: tiles in two columns, SRAMs and shared logic in the spine](runs/pictures/agg_cluster_finish_r25.png)
 
-The picture is the routed cluster of run r21 (450 x 360 um), cells and macros
+The picture is the routed cluster of run r25 (450 x 360 um), cells and macros
 without wiring, drawn by flow/lib/picture.tcl and reduced by
 flow/lib/shrink_png.py. The distributor fills the spine between the SRAM
 columns of row 0, and each spill controller sits between its tile and its
@@ -21,78 +21,78 @@ SRAM.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit f9b85ad
-(specification, section 13). Both levels were placed at full size within 5%
-of the period at the slow corner: the tile at -3.1 ps (run r10) and the
-cluster at -7.0 ps (run r12). The tile is 113.40 x 88.02 um and the cluster
-450 x 360 um (360 x 360 um up to run r18).
+The design is **not signed off**. The RTL is frozen at commit f9b85ad with one
+change since, which registers each reset once in the cluster (commit efa90f5,
+specification section 13). The tile is 113.40 x 88.02 um and the cluster
+450 x 360 um.
 
-The tile of record is routed with no routing violation and streamed to GDS
-(run r17). Its full sign-off run is SIGNOFF FAIL with 22 checks passed (run
-again on the same build: SIGNOFF OPEN, every failure on the pending list):
-setup -68.4 ps at SS and hold -18.0 ps at FF after extraction, 165 slew misses
-on scan-in pins, clock pin slew 63.7 ps at TT on 9 pins (limit 60), and static
-IR drop 0.42% against its 0.4% share. LVS (the kit has no LVS deck, so
-sign-off traces metal and vias to the cells' pins) and DRC pass. The ECO stage
-now keeps the global route's guides and runs two rounds. On r17's routed
-database that took sign-off to -14.2 ps of setup (73 endpoints), +6.6 ps of
-hold, 28 slew misses, and a clock pin slew that passes (trial r20). The tile
-has not been rebuilt with it, since the cluster of runs r19 and r21 uses r17's views.
-A rebuild of the tile from synthesis with the committed flow (two ECO rounds,
-720 ps outside the tile for ``core_rst_n``, and an abstract whose obstructions
-follow the tile's shapes) reached sign-off setup -21.9 ps on 33 endpoints,
-hold +3.2 ps at FF, one pin 2.5 ps over the slew limit and IR drop 0.45%
-(trial r22); the cluster has not been rebuilt on it yet.
+The tile of record is run r23, rebuilt from synthesis with a level of buffers
+on its upper clock nets (review case C4), which brought its routed register
+spread from 64.1 ps (run r22) to 40.3 ps at SS and its hold buffers from 8,453
+to 3,667. Its sign-off on the layout, logic and timing checks leaves setup
+-5.9 ps at SS on 15 of 11,999 endpoints and 12 pins up to 354.8 ps against the
+320 ps slew limit. Hold (+9.0 ps at FF), clock pins and port skew, IR drop
+(0.298% VDD, 0.244% VSS against 0.55%), LVS and DRC pass. A third ECO round on
+its routed database, tried in a scratch folder, left setup at -1.6 ps on 3
+endpoints and the same slew pins, which the flow's extraction reads under its
+limit; it was not adopted, since the cluster is built on r23's abstract.
 
-The cluster's 360 um spine did not route (review case L13). At 450 um its
-global route has no overflow (run r19), and its pass-through nets are drawn as
-straight M5 wires as wide as their pins, since the router found no access
-point on those tile pins. With the grid's strap ends trimmed at the tiles' pin
-edge (review case L14), its detailed route ended with 2 violations, one short
-at a tile pin inside the tile abstract's obstruction, and it is streamed to GDS
-(run r21). Its full sign-off is SIGNOFF FAIL with 23 checks passed, every
-failure now on the pending list: setup -132.9 ps at SS (a gated head register
-into the distributor, ``core_rst_n`` to the far tiles -116.7 ps, ``wb_ready``
--89.6 ps), pass-through outputs -82.4 ps, the pass-through inputs' hold
--229.6 ps at FF (review case L12), 329 slew misses, clock pin slew at TT and
-port skew on 2 registers, and the one short in LVS. DRC passes on the windows
-it draws, and static IR drop passes (1.24% VDD, 1.19% VSS, estimates).
+The cluster of record is run r25, rebuilt from synthesis on r23's views with
+each reset registered once (review cases C1 and C2) and the new clock stage:
+clock gates moved as a whole to the median (C6), driver copies on long clock
+nets (C7), and the fabric reset register clocked at the tiles' fabric
+register latency, so that sign-off counts the fabric budgets from the same
+point as the tiles' registers. It was routed without an ECO round. Its full
+sign-off is SIGNOFF FAIL with 20 checks passed. The pass-through outputs and
+the fabric inputs' hold now pass with no delay cell on them, and the clock pin
+slew (46.3 ps at TT) and port skew (35.2 ps) pass. Setup misses by 92.1 ps at
+SS on 377 endpoints (TT and FF pass), from a gated branch into the
+distributor that routing left about 80 ps late, and hold by 25.9 ps at FF on
+30 scan-in endpoints. 394 pins are over the slew limit at SS, and 28 router
+violations with 4 shorts remain in the south spine beside the distributor.
+The equivalence check fails on one tile scan pin that the fabric chain now
+reaches through the cluster's reset flop, and the RTL check leaves 320
+registers unproved whose synthesized names find no partner, while the
+gate-level bench passes. IR drop passes (1.238% VDD, 1.125% VSS against 1.75%,
+estimates) and power is 145.8 mW at TT (an estimate). The one-round ECO that
+rerouted only the touched nets stopped at 2,032,771 violations, so the flow
+reroutes every net again and the cluster's round is off by default.
+
+A near-square outline (a 96.552 x 103.41 um tile in a 360 x 450 um cluster)
+routed globally with no overflow but placed at -50.9 ps against -2.3 ps,
+since `wb_ready` crosses the taller cluster to the distributor (run r24,
+review cases T1 to T6). The current outline stays, with the tile's aspect
+ratio of 1.29 listed as pending.
+
+Of the project's own checks on r23 and r25, the scan shift simulation
+passes at the cluster (44 chains, 55,692 flops), the reset X check at both
+levels, and the clock tree check at both levels (tile register spread
+40.3 ps at SS, cluster 107.7 ps). Flat timing, the IR checks at 1.25 times,
+the layout and floorplan figures and the hand-off views were not run on these
+databases before this landing; the floorplan figures cannot judge r23's
+utilization, whose clock tree stage database was overwritten.
+
 signoff/pending lists every open sign-off item with its figure.
 
-Of the project's own checks, the scan shift simulation passes at the tile
-(five chains, 5,899 flops) and at the routed cluster (44 chains, 55,690 flops
-with the tiles'), and the reset X check passes at both levels. Flat timing
-across both levels fails. Its worst setup (-297.2 ps at SS) runs from
-``fabric_rst_n`` to a tile's reset stage through about 25 delay buffers:
-flat timing counts the fabric port budget from the tiles' fabric registers,
-while the cluster's own view, which has no fabric register, counts it from the
-clock port, and the cluster's hold repair padded that input. Its worst hold
-(-72.7 ps at SS, -59.3 ps at FF) runs from the tiles' ``pop_report`` registers
-to the spill controllers, an early tile register against a late spine register
-(129 ps apart at FF). The cluster's sign-off times the tiles by their views,
-which carry one arc a pin, the longest: the FF view gives ``rfq_pop[5]``
-274 ps after the tile's clock pin where the flat path takes 167 ps, so the
-cluster's sign-off reads that path with 66 ps of hold to spare. Hold at the
-tile outputs is seen by flat timing alone (review case B4). The floorplan figures fail on
-the tile utilization and on the 56 um gaps between each tile and its SRAM,
-which the check holds to the 10 um of the channels between tiles (2.028 um).
-
 The targets against the measured results are listed below. Each figure names
-the run that made it (runs/runs.rst).
+the run that made it (runs/runs.rst), at commit 42d568c.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS | 943 ps | tile -68.4 ps in sign-off (r17), -21.9 ps rebuilt with the committed flow (trial r22); cluster -132.9 ps in sign-off, -297.2 ps in flat timing | r17, r22, r21 |
-| Fabric clock | 833 ps | met in the tile's sign-off; cluster pass-through outputs -82.4 ps and inputs' hold -229.6 ps at FF (review case L12) | r17, r21 |
-| Setup / hold uncertainty | 28 / 8 ps | applied in every flow and sign-off SDC | |
+| Core clock, SS | 943 ps | tile -5.9 ps on 15 endpoints; cluster -92.1 ps on 377 endpoints (TT and FF pass) | r23, r25 |
+| Fabric clock | 833 ps | met at both levels, pass-through outputs +56.5 ps | r23, r25 |
+| Hold | 8 ps uncertainty, SS and FF | tile +9.0 ps at FF; cluster -25.9 ps at FF on 30 scan-in endpoints | r23, r25 |
+| Clock pin slew, port skew | 60 ps at TT, 5% of the period | pass at both levels (cluster 46.3 ps, 35.2 ps) | r23, r25 |
 | Cluster throughput | 16 edges a cycle | 16.000 in the steady window (bench `peak`) | bench |
-| Tile utilization, routed | 52% | 57.6% (open) | r17 |
-| Placed instances | about 215,000 | tile 37,371 routed, cluster 78,990 routed, about 378,000 in all (open) | r17, r21 |
-| Top-level cells (synthesis) | at most 45,000 | 38,920 mapped (r03) | r03 |
-| SLVT share | at most 32% | tile 6.1%, cluster 8.0%, 6.4% flat | r17, r21 |
-| Line and branch coverage | 90% | 100% and 100% at both levels (signoff coverage) | bench |
-| Static IR drop, per rail | 2.4% at simulated power (0.4% tile, 2.0% cluster) | tile 0.42% VDD (open), VSS passes; cluster 1.24% VDD, 1.19% VSS (estimates) | r17, r21 |
-| Port budgets | edge 425, writeback 470, fabric 330 ps | cluster sign-off: `core_rst_n` -116.7 ps, `wb_ready` -89.6 ps, pass-through outputs -82.4 ps, inputs' hold -229.6 ps at FF | r21 |
+| Tile utilization | 52% | 51.9% at the clock tree, 53.6% routed | r23 |
+| Tile aspect | near square | 1.29 (open; near-square trial placed 48.6 ps worse) | r23, r24 |
+| Placed instances | about 215,000 | tile 33,370, cluster 68,304, about 335,000 in all (open) | r23, r25 |
+| Top-level cells (synthesis) | at most 45,000 | 42,266 logic cells (sign-off size check) | r25 |
+| SLVT share | at most 32% | tile 6.0%, cluster 9.8% (flow count) | r23, r25 |
+| Line and branch coverage | 90% | 100% and 100% at both levels | bench |
+| Mutants | 85% of 30, 70% of 20 control | tile 30 of 30, cluster 29 of 30 and 20 of 20 | bench |
+| Static IR drop, per rail | 0.55% tile, 1.75% cluster, 0.10% M6, 3% at 1.25 times | tile 0.298% VDD; cluster 1.238% VDD, 1.125% VSS (estimates); at 1.25 times not run on r25 | r23, r25 |
+| Power at TT | | cluster 145.8 mW (estimate) | r25 |
 
 ## Build and test
 
