@@ -119,5 +119,20 @@ spill controllers 2, 5 and 6 unproved, because synthesis named their key
 registers ``$104.key`` and the check found no partner for them; the
 gate-level bench passes on the same netlist.
 
-Not run: the ECO round, the flat timing check before this record was
-written, and the hand-off views.
+Flat timing across both levels (``checks/flat_timing.tcl`` on the sign-off
+netlists and SPEF of r23 and r25) reads setup -92.1 ps at SS, the cluster's
+own worst path, and hold -65.6 ps at FF from tile 0's ``res_data`` port
+registers to SRAM 0's write data: the SRAM clock arrives at 369.2 ps against
+the tile register's 281.4 ps, and the SRAM needs 50 ps of hold, more than the
+tile's 60 ps output hold leaves (review case T3). The cluster's sign-off does
+not see it, since the tile view carries the longest arc only. The fabric reset
+path of r21 (-297.2 ps) is gone.
+
+.. code-block:: text
+
+   SS  func  min  tile-spine  core_clk  3550  -13.0  163.4  -57.5
+   FF  func  min  tile-spine  core_clk  3550  -10.5  113.9  -65.6
+   FF  func  min  tile-tile   fabric_clk 816   -0.9    3.1   55.8
+   FAIL  flat timing: 4 failures
+
+Not run: the ECO round and the hand-off views.

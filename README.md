@@ -67,9 +67,12 @@ ratio of 1.29 listed as pending.
 Of the project's own checks on r23 and r25, the scan shift simulation
 passes at the cluster (44 chains, 55,692 flops), the reset X check at both
 levels, and the clock tree check at both levels (tile register spread
-40.3 ps at SS, cluster 107.7 ps). Flat timing, the IR checks at 1.25 times,
-the layout and floorplan figures and the hand-off views were not run on these
-databases before this landing; the floorplan figures cannot judge r23's
+40.3 ps at SS, cluster 107.7 ps). Flat timing across both levels fails on
+hold only: -65.6 ps at FF from the tiles' port registers to their SRAM's write
+data, since the SRAM clock arrives 88 ps after the tile's registers (review
+case T3); its setup equals the cluster's -92.1 ps, and r21's fabric reset
+path is gone. The IR checks at 1.25 times, the layout and floorplan figures
+and the hand-off views were not run on these databases before this landing; the floorplan figures cannot judge r23's
 utilization, whose clock tree stage database was overwritten.
 
 signoff/pending lists every open sign-off item with its figure.
