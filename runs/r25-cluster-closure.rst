@@ -135,4 +135,10 @@ path of r21 (-297.2 ps) is gone.
    FF  func  min  tile-tile   fabric_clk 816   -0.9    3.1   55.8
    FAIL  flat timing: 4 failures
 
+The IR checks on both sign-offs pass. ``checks/ir_total.py`` reads the worst
+tile instance at 1.923% at 1.25 times the power (``u_tile0``, VDD: cluster
+1.238%, M6 term 0.064%, tile 0.298%) against 3%, and
+``checks/tile_m6_drop.py`` 1.599% in all against 2.4%. These rest on the
+SRAM's typical-only power and are estimates.
+
 Not run: the ECO round and the hand-off views.

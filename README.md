@@ -71,8 +71,10 @@ levels, and the clock tree check at both levels (tile register spread
 hold only: -65.6 ps at FF from the tiles' port registers to their SRAM's write
 data, since the SRAM clock arrives 88 ps after the tile's registers (review
 case T3); its setup equals the cluster's -92.1 ps, and r21's fabric reset
-path is gone. The IR checks at 1.25 times, the layout and floorplan figures
-and the hand-off views were not run on these databases before this landing; the floorplan figures cannot judge r23's
+path is gone. The IR check at 1.25 times passes on every tile instance, worst
+1.923% at `u_tile0` on VDD against 3% (tile M6 term 0.064%, an estimate).
+The layout and floorplan figures and the hand-off views were not run on these
+databases before this landing; the floorplan figures cannot judge r23's
 utilization, whose clock tree stage database was overwritten.
 
 signoff/pending lists every open sign-off item with its figure.
@@ -94,7 +96,7 @@ the run that made it (runs/runs.rst), at commit 42d568c.
 | SLVT share | at most 32% | tile 6.0%, cluster 9.8% (flow count) | r23, r25 |
 | Line and branch coverage | 90% | 100% and 100% at both levels | bench |
 | Mutants | 85% of 30, 70% of 20 control | tile 30 of 30, cluster 29 of 30 and 20 of 20 | bench |
-| Static IR drop, per rail | 0.55% tile, 1.75% cluster, 0.10% M6, 3% at 1.25 times | tile 0.298% VDD; cluster 1.238% VDD, 1.125% VSS (estimates); at 1.25 times not run on r25 | r23, r25 |
+| Static IR drop, per rail | 0.55% tile, 1.75% cluster, 0.10% M6, 3% at 1.25 times | tile 0.298% VDD; cluster 1.238% VDD, 1.125% VSS; worst tile instance 1.923% at 1.25 times (u_tile0 VDD, checks/ir_total.py); estimates | r23, r25 |
 | Power at TT | | cluster 145.8 mW (estimate) | r25 |
 
 ## Build and test
