@@ -530,10 +530,16 @@ the pin and on its own clock (``core_rst_n_q`` on ``core_clk``,
 cluster unregistered. That register drives the reset pins of all eight tiles
 through a buffer tree without flops, and the core one also drives the
 cluster's own pipeline. Each level then registers its reset in its own
-two-flop pipeline (``agg_reset_pipe``), so the top level and all eight tiles
-assert their pipelined reset on the same edge and release it on the same
-edge. Every valid and ready output is ANDed
-with the inverted pipelined reset. Every clock gate is forced open while its
+two-flop pipeline, so the top level and all eight tiles assert their
+pipelined reset on the same edge and release it on the same edge. Every valid
+and ready output is ANDed with the inverted pipelined reset. At the top level
+the pipeline's second flop has copies, loaded from the same first flop, for
+the handshake outputs of the distributor, the collector and each spill
+controller (``distributor_port_reset``, ``collector_port_reset``,
+``g_spill[t].port_reset``). From the single flop, whose tree reaches every
+unit, the gates of ``spl_ready`` sat behind seven buffer levels and missed
+setup by 36 ps after routing (run r27). The copies hold the same value in
+every cycle, and synthesis keeps them apart (``synth(keep_registers)``). Every clock gate is forced open while its
 reset is asserted, so a flop behind a closed gate is cleared on the edge after
 the pipelined reset asserts. Data flops guarded by a valid bit have no reset,
 and every valid, state and counter flop has one.
@@ -671,10 +677,13 @@ SRAM clock later than the tile's registers          100.0 ps
 Wire from ``rd_out`` to ``rfd_data``                226.2 ps
 =================================================== =========
 
-The SRAM clock pins sit on the cluster's register tree. In run r21 they
-arrived up to 88 ps after the tile's registers at SS (SRAM 0 against tile
-0's clock pin plus the tile's 219.4 ps insertion delay), which the 100 ps
-cover. A point-to-point buffered route took at most 1.01 ps/um at SS in run
+The tile drives the SRAM's write data straight from its port flops, and at
+FF the data change about 45 ps after the tile's registers, inside the SRAM's
+50 ps hold time. With the SRAM clock pins on register leaves the write data
+missed hold by 47 ps at FF (run r26). Each SRAM clock pin is therefore taken
+from its own row's tile clock trunk through delay buffers (section 8), so
+that it arrives ahead of the tile's registers rather than up to 100 ps after
+them. The 100 ps share above is kept as margin for the refill read. A point-to-point buffered route took at most 1.01 ps/um at SS in run
 r21, from the driving pin to the receiving pin, on the worst setup path to
 each endpoint (143 routes of 171 to 405 um, median 0.56 ps/um). The wire's
 226.2 ps therefore allow 224 um, measured as the Manhattan distance from
@@ -705,8 +714,11 @@ its clock from higher up its branch, and a gate more than 15 ps early gets
 delay buffers ahead of its clock pin, so that its enable check is not made
 against an early clock. Free leaf nets whose flops arrive more than 15 ps
 before the median get delay buffers ahead of their driver. The SRAM clock pins
-are left off the tree while it is built and then join the nearest free leaf
-net.
+are left off the tree while it is built. Each then hangs on its own row's net
+of the tile trunk described below, behind as many delay buffers as leave its
+write data from the tile 12 ps of hold at FF with placement parasitics
+(section 7.6). The addresses from the spill controller lose the same time
+from their cycle.
 
 The tile clock pins have a trunk of their own. A buffer at the pin feeds one
 at the spine centre, which splits into a north branch for rows 2 and 3 and a
@@ -969,16 +981,20 @@ in the sign-off runs on it, and CI runs the coverage check from the freeze on.
 A later RTL change needs a reason from a report, a review case or a failing
 test, given in its commit. The setup misses of run r17 inside the tile (the
 refill stage's valid flags to the leaf heads, 19 logic levels) are such a
-reason if no ECO closes them. Two RTL changes since the freeze are such
-changes: commit efa90f5 registers each reset once in the cluster (review cases
-C1 and C2, run r21), and a later commit names the spill controller's ranking
+reason if no ECO closes them. Three RTL changes since the freeze are such
+changes. Commit efa90f5 registers each reset once in the cluster (review cases
+C1 and C2, run r21). A later commit names the spill controller's ranking
 block (``rank_tree``), which changes no logic: synthesis had named each
 controller's ``g_leaf[n].key`` registers after that block's unnamed local
 array (``$104.key``), and the sign-off's RTL check found no partner for 258 of
-them (run r25).
+them (run r25). The third copies the core reset's second flop for the units'
+handshake gates (section 6), which changes no cycle of any output: in run
+r27 the merged flop's tree left ``spl_ready`` 36 ps short of setup.
 
 Four mutants of the sign-off's draw survive the benches, and none shows at a
-port. They are listed below with the reason.
+port. The draw follows the RTL, so the cluster's numbers moved with the reset
+copies of section 6 (cluster 8 and 29 before them). They are listed below with
+the reason.
 
 ========== ===================================================================
 Mutant     Reason it survives
@@ -992,12 +1008,12 @@ tile 109   Order bit [1][6] of the refill staging never decides anything,
            because the lowest-numbered eligible entry always moves first and
            whatever blocks entry 1 also blocks entry 6. The mutant is
            equivalent.
-cluster 8  One clock gate in tile 0's node 1 is held open, so its register
+cluster 9  One clock gate in tile 0's node 1 is held open, so its register
            reloads every cycle. A full head reloads its own value and an
            empty head's value is never marked valid, so only power changes.
            The specification states gating only for reset, which the mutant
            keeps.
-cluster 29 Bit 3 is lost when spill controller 0 updates its count of
+cluster 28 Bit 3 is lost when spill controller 0 updates its count of
            entries outstanding for leaf 2, so a count of 8 or more is taken
            as 8 less and the leaf gets demand reads early. The count is right
            again once the true count falls below 8. Only the middle_pass run

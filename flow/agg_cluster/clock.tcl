@@ -378,6 +378,83 @@ set die_top [um [$die_box yMax]]
 build_trunk $core_net   core_clk   core_trunk   2.0 $cts(root_buffer)
 build_trunk $fabric_net fabric_clk fabric_trunk [expr {$die_top - 2.0}] BUFx12f_ASAP7_75t_SL
 
+# ----------------------------------------------------------------------
+# SRAM clock pins ahead of the tile registers
+# ----------------------------------------------------------------------
+# A tile drives its SRAM's write data straight from its port flops, and
+# at the fast corner the data change about 45 ps after the tile's
+# registers, inside the SRAM's 50 ps hold time. With the SRAMs on
+# register leaves the write data missed hold by 47 ps at FF (run r26),
+# and the hold buffers on 1,024 bits moved the spine's logic. Each SRAM
+# is therefore clocked from its own row's trunk, through as many delay
+# buffers as leave its write data 12 ps of hold at the fast corner. The
+# addresses from the spill controller lose the same time from a cycle.
+set fast [lindex $flow(corners) end]
+set ram_hold_floor 12.0
+set ram_delay_cell BUFx2_ASAP7_75t_L
+
+proc ram_hold {ram} {
+    set worst 1e30
+    foreach path [find_timing_paths -to [get_pins [$ram getName]/wd_in*] -path_delay min \
+            -group_path_count 1 -corner $::fast] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    if {$worst > 1e29} { error "clock.tcl: no hold path to [$ram getName]/wd_in" }
+    return $worst
+}
+
+set ram_delays 0
+proc ram_delay {ram count} {
+    global ram_delays ram_delay_cell
+    set pin [$ram findITerm clk]
+    for {set step 0} {$step < $count} {incr step} {
+        incr ram_delays
+        insert_buffer -net [[$pin getNet] getName] -buffer_cell $ram_delay_cell \
+            -load_pins [pin_names [list $pin]] \
+            -buffer_name ram_clock_delay$ram_delays -net_name ram_clock_delay$ram_delays
+    }
+}
+
+dict for {index ram} $rams {
+    [$ram findITerm clk] connect [[[dict get $tiles $index] findITerm core_clk] getNet]
+}
+estimate_parasitics -placement
+set ram_start {}
+dict for {index ram} $rams {
+    dict set ram_start $index [ram_hold $ram]
+    dict set ram_count $index 1
+    ram_delay $ram 1
+}
+estimate_parasitics -placement
+
+# One delay step measured, then the rest at once, then single steps
+# while a whole step still fits above the floor
+dict for {index ram} $rams {
+    set hold [ram_hold $ram]
+    set step [expr {max(5.0, [dict get $ram_start $index] - $hold)}]
+    dict set ram_step $index $step
+    set more [expr {max(0, int(floor(($hold - $ram_hold_floor) / $step)) - 1)}]
+    ram_delay $ram $more
+    dict incr ram_count $index $more
+}
+estimate_parasitics -placement
+for {set pass 0} {$pass < 6} {incr pass} {
+    set added 0
+    dict for {index ram} $rams {
+        set hold [ram_hold $ram]
+        if {$hold - [dict get $ram_step $index] < $ram_hold_floor} continue
+        ram_delay $ram 1
+        dict incr ram_count $index
+        incr added
+    }
+    if {!$added} break
+    estimate_parasitics -placement
+}
+dict for {index ram} $rams {
+    puts [format "%-32s %2d delay buffers  write data hold %6.1f ps at %s" [$ram getName] \
+        [dict get $ram_count $index] [ram_hold $ram] $fast]
+}
+
 proc tile_pin_arrivals {mterm} {
     global tiles
     set arrivals {}
@@ -479,7 +556,6 @@ proc mean_of {values} {
 }
 # SLVT delay buffers scale from SS to FF about as the SLVT trunk and the
 # tile's tree together do; LVT ones left the register 27 ps early at FF.
-set fast [lindex $flow(corners) end]
 set fabric_delay_cell BUFx4_ASAP7_75t_SL
 for {set step 0} {$step < 24} {incr step} {
     set register_latency [mean_clock_arrival fabric_clk $slow]
@@ -501,42 +577,6 @@ dict for {index tile} $tiles {
 }
 puts [format "fabric register at %s %6.1f ps  tile fabric registers %6.1f ps" $fast \
     [mean_clock_arrival fabric_clk $fast] [expr {[mean_of $fast_pins] + $tile_fabric_fast}]]
-
-# ----------------------------------------------------------------------
-# SRAM clock pins on the register tree
-# ----------------------------------------------------------------------
-# Each SRAM joins the ungated leaf net whose driver is nearest its
-# clock pin.
-set leaves {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {![string match *core_clk* [$net getName]]} continue
-    foreach sink [$net getITerms] {
-        if {[[$sink getMTerm] getName] eq "CLK"} {
-            lappend leaves [list $inst $net]
-            break
-        }
-    }
-}
-dict for {index ram} $rams {
-    set pin [$ram findITerm clk]
-    lassign [$pin getAvgXY] found x y
-    set best ""
-    set best_distance 1e30
-    foreach leaf $leaves {
-        lassign $leaf inst net
-        lassign [$inst getLocation] bx by
-        set distance [expr {abs($bx - $x) + abs($by - $y)}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    $pin connect $best
-    puts [format "%-28s on %-24s %6.1f um away" [$ram getName] [$best getName] [um $best_distance]]
-}
-estimate_parasitics -placement
 
 # report_clock_skew aborts inside OpenSTA's skew report on this design
 # (a table index out of range, seen after the tree), so here, and in the

@@ -55,6 +55,17 @@ foreach module $synth(blackbox) {
 read_slang {*}$rtl --top $top {*}$blackboxes
 hierarchy -check -top $top
 
+# Copies of one register that the level keeps apart, named by their
+# outputs, since synthesis would merge them back into one.
+if {[info exists synth(keep_registers)]} {
+    lassign $synth(keep_registers) patterns count
+    set selection [lmap pattern $patterns {string cat w:$pattern}]
+    lappend selection {*}[lrepeat [expr {[llength $selection] - 1}] %u] %ci1 t:\$dff %i
+    yosys proc
+    yosys select -assert-count $count {*}$selection
+    yosys setattr -set keep 1 {*}$selection
+}
+
 # ----------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------

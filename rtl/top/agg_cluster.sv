@@ -38,7 +38,6 @@ module agg_cluster (
     // so the cluster and the tiles still assert on one edge.
     logic core_rst_n_q;
     logic fabric_rst_n_q;
-    logic reset;
 
     always_ff @(posedge core_clk) begin
         core_rst_n_q <= core_rst_n;
@@ -48,11 +47,25 @@ module agg_cluster (
         fabric_rst_n_q <= fabric_rst_n;
     end
 
-    agg_reset_pipe u_core_reset (
-        .clk   (core_clk),
-        .rst_n (core_rst_n_q),
-        .reset (reset)
-    );
+    // Core reset pipeline
+    //
+    // The units gate their handshake outputs with the reset, and from the
+    // one register that fans out to every unit those gates sat behind
+    // seven buffer levels (run r27). The last stage is therefore copied
+    // for the handshake gates of the distributor, the collector and each
+    // spill controller. The copies load the same first stage and hold the
+    // same value every cycle, and synthesis keeps them apart.
+    logic reset_stage;
+    logic reset;
+    logic distributor_port_reset;
+    logic collector_port_reset;
+
+    always_ff @(posedge core_clk) begin
+        reset_stage            <= ~core_rst_n_q;
+        reset                  <= reset_stage;
+        distributor_port_reset <= reset_stage;
+        collector_port_reset   <= reset_stage;
+    end
 
     // ==================================================================
     // Decoder and distributor
@@ -109,6 +122,7 @@ module agg_cluster (
     agg_edge_distributor u_distributor (
         .clk           (core_clk),
         .reset         (reset),
+        .port_reset    (distributor_port_reset),
         .scan_en       (scan_en),
         .edge_valid    (edge_valid),
         .edge_ready    (edge_ready),
@@ -420,11 +434,18 @@ module agg_cluster (
     );
 
     for (genvar t = 0; t < 8; t++) begin : g_spill
+        logic port_reset;
+
+        always_ff @(posedge core_clk) begin
+            port_reset <= reset_stage;
+        end
+
         agg_spill_controller #(
             .LEAVES (LEAVES)
         ) u_spill (
             .clk         (core_clk),
             .reset       (reset),
+            .port_reset  (port_reset),
             .scan_en     (scan_en),
             .width       (width),
             .forecast    (forecast),
@@ -450,6 +471,7 @@ module agg_cluster (
     agg_result_collector u_collector (
         .clk         (core_clk),
         .reset       (reset),
+        .port_reset  (collector_port_reset),
         .scan_en     (scan_en),
         .dual        (dual),
         .res_valid   (res_valid),

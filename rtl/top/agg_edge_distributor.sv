@@ -7,6 +7,7 @@ module agg_edge_distributor #(
 ) (
     input  logic         clk,
     input  logic         reset,
+    input  logic         port_reset,
     input  logic         scan_en,
 
     // Edge stream
@@ -58,7 +59,7 @@ module agg_edge_distributor #(
     logic             entry_free_next;
     logic [DEPTH-1:0] entry_empty_next;
 
-    assign edge_ready = (ready_q | (|ready_entry)) & ~stream_closed & ~reset;
+    assign edge_ready = (ready_q | (|ready_entry)) & ~stream_closed & ~port_reset;
     assign accept     = edge_valid & edge_ready;
     assign edge_flush = accept & (edge_data[511:508] == TYPE_FLUSH);
 
@@ -527,7 +528,7 @@ module agg_edge_distributor #(
             row_edge1 <= second_data;
         end
 
-        assign ing_valid[t]           = row_valid & ~reset;
+        assign ing_valid[t]           = row_valid & ~port_reset;
         assign ing_count[2*t +: 2]    = row_count;
         assign ing_flush[t]           = row_flush;
         assign ing_data[112*t +: 112] = {row_edge1, row_edge0};

@@ -5,6 +5,7 @@
 module agg_result_collector (
     input  logic         clk,
     input  logic         reset,
+    input  logic         port_reset,
     input  logic         scan_en,
 
     input  logic         dual,
@@ -106,7 +107,7 @@ module agg_result_collector (
     // Ready comes from the grant and room flops alone
     always_comb begin
         for (int t = 0; t < 8; t++) begin
-            res_ready[t] = ((slot_grant[0][t] & slot_room[0]) | (slot_grant[1][t] & slot_room[1])) & ~reset;
+            res_ready[t] = ((slot_grant[0][t] & slot_room[0]) | (slot_grant[1][t] & slot_room[1])) & ~port_reset;
         end
     end
 
@@ -133,15 +134,16 @@ module agg_result_collector (
         agg_skid_buffer #(
             .WIDTH (114)
         ) u_skid (
-            .clk       (clk),
-            .reset     (reset),
-            .scan_en   (scan_en),
-            .in_valid  (in_valid),
-            .in_ready  (slot_room[s]),
-            .in_data   ({in_end, in_word}),
-            .out_valid (head_valid[s]),
-            .out_ready (head_pop[s]),
-            .out_data  ({head_end[s], head_word[s]})
+            .clk        (clk),
+            .reset      (reset),
+            .port_reset (port_reset),
+            .scan_en    (scan_en),
+            .in_valid   (in_valid),
+            .in_ready   (slot_room[s]),
+            .in_data    ({in_end, in_word}),
+            .out_valid  (head_valid[s]),
+            .out_ready  (head_pop[s]),
+            .out_data   ({head_end[s], head_word[s]})
         );
     end
 
@@ -206,7 +208,7 @@ module agg_result_collector (
         out_slot1_word  <= {113{&record}} & head_word[1];
     end
 
-    assign wb_valid   = out_valid & ~reset;
+    assign wb_valid   = out_valid & ~port_reset;
     assign batch_done = wb_valid & wb_ready & out_end;
 
     assign wb_data = {out_slot1_valid, 11'd0, out_slot1_tile, out_slot1_word,

@@ -7,6 +7,7 @@ module agg_skid_buffer #(
 ) (
     input  logic             clk,
     input  logic             reset,
+    input  logic             port_reset,
     input  logic             scan_en,
 
     input  logic             in_valid,
@@ -31,8 +32,8 @@ module agg_skid_buffer #(
     logic             spare_clk;
 
     // Handshake
-    assign in_ready  = ~spare_valid & ~reset;
-    assign out_valid = main_valid & ~reset;
+    assign in_ready  = ~spare_valid & ~port_reset;
+    assign out_valid = main_valid & ~port_reset;
     assign out_data  = main_data;
 
     assign accept     = in_valid & in_ready;

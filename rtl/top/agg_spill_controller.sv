@@ -8,6 +8,7 @@ module agg_spill_controller #(
 ) (
     input  logic              clk,
     input  logic              reset,
+    input  logic              port_reset,
     input  logic              scan_en,
 
     // Configuration
@@ -122,7 +123,7 @@ module agg_spill_controller #(
     // the macro output itself, which holds until 218 ps after the next edge.
     logic rfd_valid_q;
 
-    assign rfd_valid = rfd_valid_q & ~reset;
+    assign rfd_valid = rfd_valid_q & ~port_reset;
     assign rfd_data  = read_data[113:0];
     assign rfd_final = last_pass;
 
@@ -377,7 +378,7 @@ module agg_spill_controller #(
         end
     end
 
-    assign spl_ready = ready_q & ~reset;
+    assign spl_ready = ready_q & ~port_reset;
 
     // ==================================================================
     // SRAM
