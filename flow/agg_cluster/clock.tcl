@@ -235,6 +235,30 @@ proc pin_arrival {iterm} {
     return [get_property $pin arrival_max_rise]
 }
 
+# Moves a late clock pin up its branch, to the level whose arrival is
+# nearest the lateness without passing it by more than 5 ps
+proc lift_clock_pin {clock_pin offset} {
+    set start [pin_arrival $clock_pin]
+    set best ""
+    set net [$clock_pin getNet]
+    for {set level 0} {$level < 6} {incr level} {
+        if {[llength [$net getBTerms]]} break
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set input [clock_input $driver]
+        if {$input eq ""} break
+        set gain [expr {$start - [pin_arrival $input]}]
+        if {$gain > $offset + 5.0} break
+        set net [$input getNet]
+        set best [list $net $gain]
+    }
+    if {$best eq ""} { return "" }
+    lassign $best net gain
+    $clock_pin disconnect
+    $clock_pin connect $net
+    return $best
+}
+
 # Clock gate above a leaf net, through at most four buffers
 proc gate_of {net} {
     set inst [driver_of $net]
@@ -272,24 +296,9 @@ dict for {name times} $gated {
     }
     if {$offset <= 15.0} continue
 
-    set start [pin_arrival $clock_pin]
-    set best ""
-    set net [$clock_pin getNet]
-    for {set level 0} {$level < 6} {incr level} {
-        if {[llength [$net getBTerms]]} break
-        set driver [driver_of $net]
-        if {$driver eq ""} break
-        set input [clock_input $driver]
-        if {$input eq ""} break
-        set gain [expr {$start - [pin_arrival $input]}]
-        if {$gain > $offset + 5.0} break
-        set net [$input getNet]
-        set best [list $net $gain]
-    }
-    if {$best eq ""} continue
-    lassign $best net gain
-    $clock_pin disconnect
-    $clock_pin connect $net
+    set lift [lift_clock_pin $clock_pin $offset]
+    if {$lift eq ""} continue
+    lassign $lift net gain
     incr gate_lifts
     puts [format "late gate %-48s %5.1f ps late, clock from %s (%.1f ps earlier)" $name $offset [$net getName] $gain]
 }
@@ -319,6 +328,54 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     estimate_parasitics -placement
     puts [format "leaf balancing pass %d: median %.1f ps, %d delay buffers so far" $pass $median $leaf_delays]
 }
+
+# ----------------------------------------------------------------------
+# Late port registers
+# ----------------------------------------------------------------------
+# Sign-off holds the registers on port paths to 5% of the period around
+# the mean register arrival. The distributor's reset copy for edge_ready
+# landed on a leaf 49.9 ps after the mean (run r29), so a port register
+# more than 35 ps late at SS takes its clock from higher up its branch,
+# at the level whose arrival is nearest the lateness without passing it.
+set port_window 35.0
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_full_name $port]]} { lappend inputs $port }
+}
+set port_pins {}
+foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1] {
+    lappend port_pins [get_property $path_end endpoint]
+}
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 50 -unique_paths_to_endpoint] {
+    lappend port_pins [get_property $path_end startpoint]
+}
+set port_cells {}
+foreach pin $port_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "" && $iterm ne "NULL"} { lappend port_cells [$iterm getInst] }
+}
+set mean [mean_clock_arrival core_clk $slow]
+set register_lifts 0
+foreach inst [lsort -unique $port_cells] {
+    if {[[$inst getMaster] isBlock]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    if {![string match *core_clk* [[$clock_pin getNet] getName]]} continue
+    set start [pin_arrival $clock_pin]
+    set offset [expr {$start - $mean}]
+    if {$offset <= $port_window} continue
+
+    set lift [lift_clock_pin $clock_pin $offset]
+    if {$lift eq ""} continue
+    lassign $lift net gain
+    incr register_lifts
+    puts [format "late port register %-44s %5.1f ps late, clock from %s (%.1f ps earlier)" \
+        [$inst getName] $offset [$net getName] $gain]
+}
+estimate_parasitics -placement
+puts "late port registers: $register_lifts lifted"
 
 # ----------------------------------------------------------------------
 # Tile clock trunks
