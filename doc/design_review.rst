@@ -12,7 +12,7 @@ Oriel-AGG design review
 The design was reviewed against its requirements before design work, for
 ordinary operation, limits, errors, mode changes and budgets (cases O, R and
 B). Cases L1 to L14 came up in later changes to the architecture, cases C1 to
-C3 in a review of the first routed runs ahead of closure, cases C4 to C13 in
+C3 in a review of the first routed runs ahead of closure, cases C4 to C14 in
 the closure runs, and cases T1 to T6 in a review of the near-square outline
 trial (run r24) against the requirements and this specification, and are kept
 in the same form. Each finding is listed below with its failing case, its
@@ -445,6 +445,18 @@ the checks of the reference and cycle models.
        The SPEF for it is written in a session of its own, since extraction
        drops the router's patches from the database in memory.
      - run r28 (tile SIGNOFF PASS), run r27
+   * - C14
+     - The units gate their handshake outputs with the core reset, and
+       synthesis merged every copy of the reset pipeline's second flop into
+       one, whose tree reaches every unit. The tiles' ``spl_ready`` sat
+       behind seven buffer levels of it and missed setup by 36 ps with every
+       cell already SLVT (run r27).
+     - medium
+     - The second flop is copied in the RTL for the handshake gates of the
+       distributor, the collector and each spill controller, and synthesis
+       keeps the 11 flops apart. The copies load the same first flop, so no
+       output changes in any cycle (specification, sections 6 and 13).
+     - ``core_reset``, ``both_resets``, run r29
    * - T1
      - The edge stream enters the south edge and the writeback leaves the north
        edge (requirement 7), and the specification holds the edge stream and
@@ -500,6 +512,12 @@ the checks of the reference and cycle models.
        section 7.6 with the smaller late figure. Otherwise the cluster flow
        repairs hold on the eight ``spl_data`` buses, with the added delay
        counted in the 566 ps outside the tile.
+       The first way was taken: each SRAM clock pin hangs on its row's tile
+       trunk behind delay buffers that leave the write data at least 12 ps
+       of hold at FF with placement parasitics (sections 7.6 and 8). At the global
+       route of run r29 the repair added 5 hold buffers, against 1,622 in
+       run r26. Flat timing of the routed r29 still reads -38.0 ps of hold
+       at FF on these paths, so the target is to be judged on flat timing.
      - Cluster hold at FF after routing with extracted parasitics, flat
        timing at FF, and the clock tree stage report of SRAM clock arrival
        against the tile registers at SS and FF
@@ -586,7 +604,8 @@ the reset X check                          L10
 the floorplan figures test                 C9
 the IR checks' tests                       C3
 the outline trial (r24)                    T1, T2, T4, T5, T6
-cluster hold at FF after routing           T3
+cluster hold at FF after routing           T3, run r29
 the cluster's equivalence and RTL checks   C11, C12
 the tile of run r28                        C13
+the reset bench runs and run r29           C14
 ========================================== ==========================================

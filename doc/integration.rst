@@ -20,9 +20,8 @@ interface datasheet and are not repeated here.
 
 These notes give what the chip needs to place, supply, clock, reset, test
 and configure the cluster. Figures that are measured on the layout are
-marked *pending*. They are filled from the run of record named in the
-hand-off manifest, which is the cluster rebuilt on the tile views of run
-r22, and each names that run once filled.
+taken from the runs of record, tile run r28 and cluster run r29 (built on
+r28's views), which the hand-off manifest names.
 
 2. Hand-off views
 =================
@@ -155,10 +154,10 @@ of the run of record are listed below.
 ============================================= ========== ===============
 Figure                                        Value      Run
 ============================================= ========== ===============
-peak-workload power at TT                     *pending*  run of record
-IR drop at 1.25 times the power, VDD, worst   *pending*  run of record
+peak-workload power at TT                     146.3 mW   r29
+IR drop at 1.25 times the power, VDD, worst   1.927%     r29 on r28
 tile instance, all three terms
-IR drop at 1.25 times the power, VSS, worst   *pending*  run of record
+IR drop at 1.25 times the power, VSS, worst   1.795%     r29 on r28
 tile instance, all three terms
 ============================================= ========== ===============
 
@@ -185,13 +184,15 @@ Both clocks are timed with 28 ps of setup and 8 ps of hold uncertainty and
 trunk of its own to the eight tile clock pins, balanced so that the spine
 registers and the tiles' registers see the edge together. ``fabric_clk``
 reaches the eight tiles' fabric clock pins over a trunk of the same shape.
-The latencies from the cluster pins are listed below.
+The latencies from the cluster pins are listed below. The cluster's fabric
+register is balanced to the tiles' pass-through registers, and the clock tree
+check measures SS and FF only.
 
 ============================================== ========= ========= ========= =============
 Latency from the cluster pin                   SS        TT        FF        Run
 ============================================== ========= ========= ========= =============
-``core_clk``, mean of the cluster's registers  *pending* *pending* *pending* run of record
-``fabric_clk``, tiles' pass-through registers  *pending* *pending* *pending* run of record
+``core_clk``, mean of the cluster's registers  526.0 ps  not run   335.2 ps  r29
+``fabric_clk``, the cluster's fabric register  372.2 ps  not run   254.6 ps  r29
 ============================================== ========= ========= ========= =============
 
 Each port budget is the time outside the cluster in the functional mode,
@@ -265,9 +266,9 @@ listed below.
 ==================================== ============= ===============
 Chains                               Flops         Run
 ==================================== ============= ===============
-each tile, chains 0 to 4             *pending*     run of record
-spine, chains 40 to 43               *pending*     run of record
-all 44 chains                        *pending*     run of record
+each tile, chains 0 to 4             5,899         r28
+spine, chains 40 to 43               8,510         r29
+all 44 chains                        55,702        r29
 ==================================== ============= ===============
 
 Only the functional and shift modes are timed. A capture cycle runs under

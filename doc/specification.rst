@@ -681,9 +681,12 @@ The tile drives the SRAM's write data straight from its port flops, and at
 FF the data change about 45 ps after the tile's registers, inside the SRAM's
 50 ps hold time. With the SRAM clock pins on register leaves the write data
 missed hold by 47 ps at FF (run r26). Each SRAM clock pin is therefore taken
-from its own row's tile clock trunk through delay buffers (section 8), so
-that it arrives ahead of the tile's registers rather than up to 100 ps after
-them. The 100 ps share above is kept as margin for the refill read. A point-to-point buffered route took at most 1.01 ps/um at SS in run
+from its own row's tile clock trunk through delay buffers (section 8). In run
+r29 the SRAM clocks still arrived about 70 ps after the tile's registers at SS
+and 15 ps after them at FF, within the 100 ps share above, and the write data
+missed hold by 38 ps at FF in flat timing, so the delay buffers are to be set
+against the tile's register arrival rather than against the hold slack on the
+tile's view. A point-to-point buffered route took at most 1.01 ps/um at SS in run
 r21, from the driving pin to the receiving pin, on the worst setup path to
 each endpoint (143 routes of 171 to 405 um, median 0.56 ps/um). The wire's
 226.2 ps therefore allow 224 um, measured as the Manhattan distance from
@@ -712,11 +715,13 @@ edge. Each clock gate is then moved as a whole by the mean arrival of its
 flops against the median of all flops at SS. A gate more than 15 ps late takes
 its clock from higher up its branch, and a gate more than 15 ps early gets
 delay buffers ahead of its clock pin, so that its enable check is not made
-against an early clock. Free leaf nets whose flops arrive more than 15 ps
+against an early clock. A register on a port path more than 35 ps after the mean
+at SS takes its clock from higher up its branch in the same way, so that
+the port budgets, which count from the mean, hold for it. Free leaf nets whose flops arrive more than 15 ps
 before the median get delay buffers ahead of their driver. The SRAM clock pins
 are left off the tree while it is built. Each then hangs on its own row's net
 of the tile trunk described below, behind as many delay buffers as leave its
-write data from the tile 12 ps of hold at FF with placement parasitics
+write data from the tile at least 12 ps of hold at FF with placement parasitics
 (section 7.6). The addresses from the spill controller lose the same time
 from their cycle.
 

@@ -47,6 +47,7 @@ r26    agg_cluster  signoff   72166a5 -249.1     -21,050   -33.8/-61.0 0        
 r27    agg_tile     signoff   d4cf12b 5.0        0.0       23.9 / 8.2  0        0     not read    not read
 r27    agg_cluster  signoff   d4cf12b -45.4      -382.6    -22.4/-25.9 0        28    not read    not read
 r28    agg_tile     signoff   9d480f5 5.9        0.0       14.4 / 6.0  0        0     5,088.9     32,179
+r29    agg_cluster  signoff   b40e024 -4.0       -4.0      -5.7/-14.2  0        33    10,559.8    69,109
 ====== ============ ========= ======= ========== ========= =========== ======== ===== =========== =========
 
 Run r03 is a synthesis-only count of the top's own logic (tiles as black boxes,
@@ -86,6 +87,9 @@ checks; their DRC counts are those of the databases they started from. Run
 r26 is ``make signoff`` from a clean checkout; its tile row is the sign-off
 at commit 845f3f1 on the same databases, and its figures are sign-off's.
 Run r28 is the tile of the current flow from a clean checkout, SIGNOFF PASS.
+Run r29 is the cluster rebuilt from synthesis in a scratch folder on r28's
+views, with threshold swaps and no ECO round (the round's reroute stalled and
+was stopped), and its full sign-off; its figures are sign-off's.
 
 2. Records
 ==========
@@ -117,4 +121,5 @@ r24      r24-outline-trial.rst              current outline kept, wb_ready cross
 r25      r25-cluster-closure.rst            fabric budgets and clocks close, routed clock branches to be split
 r26, r28 r26-clean-signoff.rst              make signoff of record, tile signed off on the current flow
 r27      r27-threshold-swaps.rst            ECO stage ends with threshold swaps, cluster reset fanout to be split
+r29      r29-cluster-reset-sram-clock.rst   reset copies and SRAM clocks kept, cluster ECO off until the south spine routes
 ======== ================================== ==============================================

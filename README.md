@@ -11,9 +11,9 @@ records on a 256-bit writeback port. The design is hardened at two levels:
 `agg_tile`, placed eight times, and the top level `agg_cluster`, which holds the
 tiles, eight `fakeram_256x128` macros and the shared logic.
 
-![Routed cluster: tiles in two columns, SRAMs and shared logic in the spine](runs/pictures/agg_cluster_finish_r26.png)
+![Routed cluster: tiles in two columns, SRAMs and shared logic in the spine](runs/pictures/agg_cluster_finish_r29.png)
 
-The picture is the routed cluster of run r26 (450 x 360 um), cells and macros
+The picture is the routed cluster of run r29 (450 x 360 um), cells and macros
 without wiring, drawn by flow/lib/picture.tcl and reduced by
 flow/lib/shrink_png.py. The distributor fills the spine between the SRAM
 columns of row 0, and each spill controller sits between its tile and its
@@ -21,83 +21,81 @@ SRAM.
 
 ## Status
 
-The design is **not signed off** as a whole. The tile of the current flow
-is run r28 and the cluster of record run r26. The RTL is frozen at commit
-f9b85ad with two changes since: each reset is registered once in the
-cluster (commit efa90f5), and the spill controller's ranking block is named
-so that synthesis keeps its key registers' names (commit 43e474e, no logic
-change; specification section 13). The tile is 113.40 x 88.02 um and the
-cluster 450 x 360 um.
-
-`make signoff` ran end to end for the first time from a clean checkout of
-commit 72166a5 (run r26, 13 threads): 3 h 42 min to both GDS files, then
-sign-off at both levels and the project's checks (4 h 33 min in all). Its tile
-reproduced run r23's databases up to routing, and its three ECO rounds at a
-20% slew margin cleared the slew pins, leaving setup -5.7 ps at SS on 12
-endpoints (SIGNOFF OPEN, 26 checks passed, at commit 845f3f1, whose pending
-list drops the stale slew row). Its cluster, with no ECO round, is SIGNOFF
-FAIL with 20 checks passed: setup -249.1 ps at SS on 680 endpoints, hold
--61.0 ps at FF on 313, 378 slew pins, the core port skew (69.3 ps against
-47.15 ps), 51 router violations and 8 LVS shorts in the south spine, and
-the equivalence and RTL checks on the scan pin and register names that later
-commits fix. It came out worse than r25 (-92.1 ps) from the global route's
-repair round on, which read -121.9 ps before and -202.5 ps after it.
-
-Run r27 found how to close the last setup paths without a reroute. Each ECO
-round reroutes the whole block and moves the worst path by 6 to 20 ps, so a
-margin alone does not converge, while a swap to a cell's SLVT twin, which has
-the same footprint and pins, changes no wire. The ECO stage now ends with such
-swaps. On r25's routed cluster they took setup from -92.1 ps to -45.4 ps;
-the rest is the core reset register's fanout into the tiles' `spl_ready`
-and `wb_ready` into the collector's gate copies (review case T1). An ECO round
-at the cluster repaired the slew and hold misses before its reroute, which
-was stopped unfinished at 3 threads.
+The design is **not signed off** as a whole. The tile of record is run r28
+(**SIGNOFF PASS**) and the cluster of record run r29, built at commit
+b40e024 on r28's views. The RTL is frozen at commit f9b85ad with three
+changes since: each reset is registered once in the cluster (commit
+efa90f5), the spill controller's ranking block is named so that synthesis
+keeps its key registers' names (commit 43e474e, no logic change), and the
+core reset's second flop is copied for the units' handshake gates (commit
+b40e024, no change of any output in any cycle; specification sections 6 and
+13). The tile is 113.40 x 88.02 um and the cluster 450 x 360 um.
 
 Run r28 rebuilt the tile from a clean checkout with the current tile flow
-(setup repaired to +10 ps in each ECO round, then threshold swaps) and is
-**SIGNOFF PASS** with 27 checks passed: setup +5.9 ps at SS, hold +6.0 ps at
-FF, no slew pin over, clock pin slew 42.5 ps, IR drop 0.298% VDD and 0.243%
-VSS against 0.55%, power 9.36 mW at TT, no router violation. Its build ran to
-the third ECO round at commit d527fcd, and its extraction, swap, finish and
-GDS stages at commit 9d480f5 after the first swap stage had written its
-database after extraction, which dropped the router's patches (run r28).
-No cluster has yet been built on r28's views with the cluster flow of the
-current commit.
+(three ECO rounds, then threshold swaps). Its sign-off passes all 27 checks:
+setup +5.9 ps at SS, hold +6.0 ps at FF, no slew pin over, clock pin slew
+42.5 ps, IR drop 0.298% VDD and 0.243% VSS against 0.55%, power 9.36 mW at
+TT. Its sign-off ran again at commit b40e024, with the cluster's RTL change, and
+still passes all 27 checks.
 
-Of the project's own checks on r26, the scan shift simulation, the reset X
-check and the clock tree check pass at both levels. Flat timing
-fails: setup -249.1 ps at SS (the cluster's own path) and hold -113.7 ps at FF
-from the tiles' port registers to their SRAM's write data (review case T3).
-The floorplan and layout figures pass (tile utilization 51.9% at the clock
-tree against 52%, channels 2.0 um, SRAM reach 104.6 um, row pitch 90.048 um),
-and so do the tile M6 drop (1.694% of the three terms against 2.4%) and the
-IR check at 1.25 times the power (worst 1.921% at `u_tile0` VDD against 3%,
-an estimate). The IR maps of the cluster are in runs/pictures. The hand-off views were built and read back on runs r23 and r25
-(`make handoff`, every LEF, GDS and Liberty read-back passes), not on r26.
-`make activity` has not been run.
+Run r29 is the cluster on the views of r28, with the reset copies and with
+each SRAM clocked from its row's tile trunk ahead of the tile's registers
+(review cases C14 and T3). The hold repair at global route found 5 endpoints
+instead of r26's 1,622, and the threshold swaps took the routed cluster from
+-132.1 ps to -4.0 ps at SS. Its ECO round repaired slew, setup and hold but
+its reroute stalled at about 290 violations in the south spine and was
+stopped, so the database of record has the swaps alone. Its sign-off is
+SIGNOFF FAIL with 20 checks passed: setup -4.0 ps at SS on 1 endpoint, hold
+-14.2 ps at FF on 44 scan inputs in the distributor, 353 slew pins at SS,
+the core port skew (49.9 ps against 47.15 ps, one register), 33 router
+violations and 7 LVS shorts and 2 DRC markers in the south spine, where the
+edge stream's pins meet about 1,200 cells in each 14 x 12 um box. The
+equivalence and RTL checks pass. The level check failed on the tile's sign-off
+folder, written before the RTL change. The tile's sign-off then ran again at
+this RTL on r28's database (SIGNOFF PASS, 27 checks), and the cluster's level
+check passes with it.
+
+The first and only clean `make signoff` is run r26 (commit 72166a5, 4 h 33
+min at 13 threads): tile SIGNOFF OPEN at -5.7 ps, cluster SIGNOFF FAIL at
+-249.1 ps. A clean `make signoff` of the current flow has not run.
+
+Of the project's own checks on r28 and r29, the scan shift simulation (44
+chains, 55,702 flops), the reset X check, the clock tree check and the
+floorplan and layout figures pass. Flat timing fails: setup -48.1 ps at SS
+from the collector's reset copy into the tiles' output gate enables, hold
+-38.0 ps at FF from the tiles' res_data flops to their SRAM's write data and
+-44.1 ps at FF at the fabric_rst_n port. The tile M6 drop (1.657% of the
+three terms against 2.4%) and the IR check at 1.25 times the power (worst
+1.927% at `u_tile0` VDD against 3%, an estimate) pass, and the IR maps of the
+cluster are in runs/pictures. `make activity` ran on r29's and r28's netlists
+(BENCH PASS in 15 minutes at 3 threads, SAIF not committed).
+`make handoff RUN_agg_tile=r28 RUN_agg_cluster=r29` built every view of
+both levels with the activity and its manifest (26 files), and each LEF, GDS
+and Liberty read-back passes (10 of 10). It ran in r29's scratch checkout, so
+its manifest names commit b40e024 with uncommitted changes.
 
 signoff/pending lists every open sign-off item with its figure.
 
 The targets against the measured results are listed below. Each figure names
-the run that made it (runs/runs.rst): r28 at commit 9d480f5, r26 at commit
-72166a5.
+the run that made it (runs/runs.rst): r28 at commit 9d480f5, r29 at commit
+b40e024.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS | 943 ps | tile +5.9 ps (signed off); cluster -249.1 ps on 680 endpoints, TT and FF pass (r25: -92.1 ps, r27 swaps on r25: -45.4 ps) | r28, r26 |
-| Fabric clock | 833 ps | met at both levels | r28, r26 |
-| Hold | 8 ps uncertainty, SS and FF | tile +6.0 ps at FF; cluster -61.0 ps at FF on 313 endpoints | r28, r26 |
-| Clock pin slew, port skew | 60 ps at TT, 5% of the period | tile 42.5 ps, 15.0 ps; cluster 49.5 ps, port skew 69.3 ps against 47.15 ps (open) | r28, r26 |
+| Core clock, SS | 943 ps | tile +5.9 ps (signed off); cluster -4.0 ps on 1 endpoint, TT and FF pass; flat -48.1 ps (open) | r28, r29 |
+| Fabric clock | 833 ps | met at both levels | r28, r29 |
+| Hold | 8 ps uncertainty, SS and FF | tile +6.0 ps at FF; cluster -14.2 ps at FF on 44 scan inputs; flat -44.1 ps at FF (open) | r28, r29 |
+| Clock pin slew, port skew | 60 ps at TT, 5% of the period | tile 42.5 ps, 15.0 ps; cluster 42.0 ps, port skew 49.9 ps against 47.15 ps (open) | r28, r29 |
 | Cluster throughput | 16 edges a cycle | 16.000 in the steady window (bench `peak`) | bench |
-| Tile utilization | 52% | 51.9% at the clock tree, 53.7% routed | r26, r28 |
+| Tile utilization | 52% | 51.9% at the clock tree, 53.7% routed | r28 |
 | Tile aspect | near square | 1.29 (open; near-square trial placed 48.6 ps worse) | r23, r24 |
-| Placed instances | about 215,000 | tile 32,179, cluster 70,475, about 328,000 in all (open) | r28, r26 |
-| Top-level cells (synthesis) | at most 45,000 | 42,266 logic cells (sign-off size check) | r26 |
-| SLVT share | at most 32% | tile 6.9%, cluster 9.3%, flat 6.8% (flow count) | r28, r26 |
+| Placed instances | about 215,000 | tile 32,179, cluster 69,109, about 327,000 in all (open) | r28, r29 |
+| Top-level cells (synthesis) | at most 45,000 | 42,091 logic cells (sign-off size check) | r29 |
+| SLVT share | at most 32% | tile 6.9%, cluster 12.7%, flat 8.1% (flow count) | r28, r29 |
 | Line and branch coverage | 90% | 100% and 100% at both levels | bench |
-| Mutants | 85% of 30, 70% of 20 control | tile 30 of 30 and 18 of 20; cluster 28 of 30 and 20 of 20 | r28, bench |
-| Static IR drop, per rail | 0.55% tile, 1.75% cluster, 0.10% M6, 3% at 1.25 times | tile 0.298% VDD, 0.243% VSS; cluster 1.333% VDD, 1.126% VSS; worst tile instance 1.921% at 1.25 times (u_tile0 VDD, checks/ir_total.py on r26); estimates | r28, r26 |
-| Power at TT | | tile 9.36 mW; cluster 146.3 mW (estimate) | r28, r26 |
+| Mutants | 85% of 30, 70% of 20 control | tile 30 of 30 and 18 of 20; cluster 28 of 30 (1 proved equivalent) and 20 of 20 | r28, r29 |
+| Static IR drop, per rail | 0.55% tile, 1.75% cluster, 0.10% M6, 3% at 1.25 times | tile 0.298% VDD, 0.243% VSS; cluster 1.296% VDD, 1.159% VSS; worst tile instance 1.927% at 1.25 times (u_tile0 VDD, checks/ir_total.py); estimates | r28, r29 |
+| Power at TT | | tile 9.36 mW; cluster 146.3 mW (estimate) | r28, r29 |
 
 ## Build and test
 
@@ -110,7 +108,7 @@ document check.
 | Command | What it does |
 |---|---|
 | `make test` | the landing checks: reference model tests, document check, bench, mutants and coverage at both levels, the tile through global placement, the floorplan check and early sign-off at both levels; ends with a pass/fail count |
-| `make place LEVEL=agg_tile` | one stage of the flow (`synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco`, `finish`, `abstract`) for one level; the ECO stage runs three rounds at the tile, each rerouting the block inside its guides, none at the cluster by default (`ECO=1` runs one there), and then threshold swaps on the routed database, which change no wire |
+| `make place LEVEL=agg_tile` | one stage of the flow (`synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco`, `finish`, `abstract`) for one level; the ECO stage runs three rounds at the tile, each rerouting the block inside its guides, none at the cluster by default (`ECO=1` runs one there; its reroute stalled in run r29), and then threshold swaps on the routed database, which change no wire |
 | `make checks` | the project's own checks: scan shift, reset X, flat timing, clock trees per corner, floorplan and layout figures, IR map with its worst instances, tile M6 drop, IR of each tile instance at 1.25 times the power, cells by kind at each stage |
 | `make activity` | the bench's peak workload on the final netlists of both levels, writing the SAIF activity for power and IR (not committed) |
 | `make handoff RUN_agg_tile=rNN RUN_agg_cluster=rNN` | the hand-off views of both levels in build/handoff (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, activity), each LEF, GDS and Liberty view read back, and a manifest naming run and commit |
