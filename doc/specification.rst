@@ -717,7 +717,8 @@ its clock from higher up its branch, and a gate more than 15 ps early gets
 delay buffers ahead of its clock pin, so that its enable check is not made
 against an early clock. A register on a port path more than 35 ps after the mean
 at SS takes its clock from higher up its branch in the same way, so that
-the port budgets, which count from the mean, hold for it. Free leaf nets whose flops arrive more than 15 ps
+the port budgets, which count from the mean, hold for it. Both moves pass
+only buffers, never a clock gate. Free leaf nets whose flops arrive more than 15 ps
 before the median get delay buffers ahead of their driver. The SRAM clock pins
 are left off the tree while it is built. Each then hangs on its own row's net
 of the tile trunk described below, behind as many delay buffers as leave its

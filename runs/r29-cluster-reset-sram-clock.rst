@@ -121,9 +121,23 @@ they were.
 
 The router violations, LVS shorts and DRC markers all lie in the south spine
 between x 205 and 250 um below y 10 um. Each 14 x 12 um box there holds about
-1,200 cells under the ``edge_data`` pins, more than half of them BUFx2
-buffers and 100 to 170 flops. The area routes with violations in every run
-since r25, and is the cause to remove before the ECO round can run at the
+1,200 cells under the ``edge_data`` pins, 521 and 630 of them hold buffers.
+The edge stream's inputs have a minimum input delay of 0 ps from the mean
+register arrival, and their ``head_data`` flops sit behind the head clock
+gate's copies at 552.7 to 582.9 ps at SS against the mean of 526.0 ps. The
+hold repair before routing gave each bit about five buffers, which left
+``edge_data[67]`` 48.1 ps of hold to spare at FF:
+
+.. code-block:: text
+
+   edge_data[67] (in)          310.2
+   hold37143 hold33796 hold37144 input25898 hold37145 hold33797
+   head_data[67]/D             413.7   required 365.5   slack 48.1 (MET)
+   head_data[67]/CLK           353.4   mean register arrival 306.8 (FF)
+
+The late gated branch of the head registers and the hold margin together
+fill the area under the pins, which has routed with violations in every run
+since r25. It is the cause to remove before the ECO round can run at the
 cluster.
 
 5. Own checks
@@ -161,4 +175,6 @@ SS and FF, in place of the hold slack on the views.
   scratch folder from the copied views of r28.
 - The ECO round at the cluster did not finish, so no cluster database has
   both its repairs and a clean route.
-- The lift of late port registers was not run through routing.
+- The lift of late port registers was not run through routing. It moves
+  a register's clock pin only across buffers, never above a clock gate, so
+  the gated ``head_data`` flops are not lifted by it.

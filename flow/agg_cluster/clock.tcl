@@ -236,7 +236,8 @@ proc pin_arrival {iterm} {
 }
 
 # Moves a late clock pin up its branch, to the level whose arrival is
-# nearest the lateness without passing it by more than 5 ps
+# nearest the lateness without passing it by more than 5 ps. Only buffers
+# are passed: above a clock gate the pin would lose its gating.
 proc lift_clock_pin {clock_pin offset} {
     set start [pin_arrival $clock_pin]
     set best ""
@@ -244,7 +245,7 @@ proc lift_clock_pin {clock_pin offset} {
     for {set level 0} {$level < 6} {incr level} {
         if {[llength [$net getBTerms]]} break
         set driver [driver_of $net]
-        if {$driver eq ""} break
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
         set input [clock_input $driver]
         if {$input eq ""} break
         set gain [expr {$start - [pin_arrival $input]}]

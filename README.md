@@ -49,7 +49,9 @@ SIGNOFF FAIL with 20 checks passed: setup -4.0 ps at SS on 1 endpoint, hold
 -14.2 ps at FF on 44 scan inputs in the distributor, 353 slew pins at SS,
 the core port skew (49.9 ps against 47.15 ps, one register), 33 router
 violations and 7 LVS shorts and 2 DRC markers in the south spine, where the
-edge stream's pins meet about 1,200 cells in each 14 x 12 um box. The
+edge stream's pins meet about 1,200 cells in each 14 x 12 um box, mostly
+hold buffers for the `head_data` flops, whose gated branch arrives 27 to
+57 ps after the mean register arrival. The
 equivalence and RTL checks pass. The level check failed on the tile's sign-off
 folder, written before the RTL change. The tile's sign-off then ran again at
 this RTL on r28's database (SIGNOFF PASS, 27 checks), and the cluster's level
