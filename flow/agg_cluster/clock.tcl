@@ -437,7 +437,7 @@ build_trunk $core_net   core_clk   core_trunk   2.0 $cts(root_buffer)
 build_trunk $fabric_net fabric_clk fabric_trunk [expr {$die_top - 2.0}] BUFx12f_ASAP7_75t_SL
 
 # ----------------------------------------------------------------------
-# SRAM clock pins ahead of the tile registers
+# SRAM clock pins on the tile trunks
 # ----------------------------------------------------------------------
 # A tile drives its SRAM's write data straight from its port flops, and
 # at the fast corner the data change about 45 ps after the tile's
@@ -447,6 +447,8 @@ build_trunk $fabric_net fabric_clk fabric_trunk [expr {$die_top - 2.0}] BUFx12f_
 # is therefore clocked from its own row's trunk, through as many delay
 # buffers as leave its write data 12 ps of hold at the fast corner. The
 # addresses from the spill controller lose the same time from a cycle.
+# Judged on the tile's view, this still left the write data at -38.0 ps
+# in flat timing at FF after routing (run r29).
 set fast [lindex $flow(corners) end]
 set ram_hold_floor 12.0
 set ram_delay_cell BUFx2_ASAP7_75t_L

@@ -39,8 +39,9 @@ TT. Its sign-off ran again at commit b40e024, with the cluster's RTL change, and
 still passes all 27 checks.
 
 Run r29 is the cluster on the views of r28, with the reset copies and with
-each SRAM clocked from its row's tile trunk ahead of the tile's registers
-(review cases C14 and T3). The hold repair at global route found 5 endpoints
+each SRAM clocked from its row's tile trunk rather than a register leaf
+(review cases C14 and T3). The SRAMs still arrive about 70 ps after the
+tiles' registers at SS and 15 ps after them at FF. The hold repair at global route found 5 endpoints
 instead of r26's 1,622, and the threshold swaps took the routed cluster from
 -132.1 ps to -4.0 ps at SS. Its ECO round repaired slew, setup and hold but
 its reroute stalled at about 290 violations in the south spine and was
@@ -51,8 +52,8 @@ the core port skew (49.9 ps against 47.15 ps, one register), 33 router
 violations and 7 LVS shorts and 2 DRC markers in the south spine, where the
 edge stream's pins meet about 1,200 cells in each 14 x 12 um box, mostly
 hold buffers for the `head_data` flops, whose gated branch arrives 27 to
-57 ps after the mean register arrival. The
-equivalence and RTL checks pass. The level check failed on the tile's sign-off
+57 ps after the mean register arrival. The equivalence and RTL checks
+pass. The level check failed on the tile's sign-off
 folder, written before the RTL change. The tile's sign-off then ran again at
 this RTL on r28's database (SIGNOFF PASS, 27 checks), and the cluster's level
 check passes with it.
