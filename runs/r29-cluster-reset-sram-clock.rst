@@ -21,6 +21,14 @@ b40e024 changes three things against run r26.
   buffers, rather than on a register leaf (review case T3).
 - The cluster runs one ECO round before the threshold swaps.
 
+Synthesis checks that the copies it keeps are exactly the 11 named in the
+level's setup. With 12 asked in a scratch clone it stopped, as it should:
+
+.. code-block:: text
+
+   ERROR: Assertion failed: selection contains 11 elements instead of the
+   asserted 12: w:reset w:*port_reset %u %ci1 t:$dff %i
+
 The ECO round's reroute did not converge and was stopped (section 3). The
 database of record is therefore the routed cluster with threshold swaps
 alone, the flow with ``ECO=0``, run through the finish stage and a full
