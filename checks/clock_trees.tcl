@@ -51,11 +51,11 @@ if {[catch {
     }
     open_stage $database
     set ::clock_tree_built 1
-    read_flow_sdc
     if {$spef eq ""} {
-        estimate_parasitics -placement
+        read_flow_sdc placement
     } else {
         foreach corner $flow(corners) { read_spef -corner $corner $spef }
+        read_flow_sdc loaded
     }
     source /opt/signoff/sdc.tcl
 } error]} {

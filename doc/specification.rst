@@ -681,12 +681,16 @@ The tile drives the SRAM's write data straight from its port flops, and at
 FF the data change about 45 ps after the tile's registers, inside the SRAM's
 50 ps hold time. With the SRAM clock pins on register leaves the write data
 missed hold by 47 ps at FF (run r26). Each SRAM clock pin is therefore taken
-from its own row's tile clock trunk through delay buffers (section 8). In run
-r29 the SRAM clocks still arrived about 70 ps after the tile's registers at SS
-and 15 ps after them at FF, within the 100 ps share above, and the write data
-missed hold by 38 ps at FF in flat timing, so the delay buffers are to be set
-against the tile's register arrival rather than against the hold slack on the
-tile's view. A point-to-point buffered route took at most 1.01 ps/um at SS in run
+from its own row's tile clock trunk through delay buffers (section 8). Run
+r29 set their number by the write data's hold slack on the tile's view. A view
+carries one clock-to-output arc a pin, the latest, so it read the hold about
+47 ps too good: the SRAM clocks arrived about 70 ps after the tile's registers
+at SS and FF, and the write data missed hold by 38 ps at FF in flat timing.
+The delay buffers are therefore set against the tile's registers, the tile
+pin's arrival plus the mean register latency behind the pin that the tile's
+view of the corner gives, and the SRAM clock stays at least 20 ps ahead of
+them at SS and FF (design review T3). The 100 ps share above is thus kept as
+an allowance that the clock does not use. A point-to-point buffered route took at most 1.01 ps/um at SS in run
 r21, from the driving pin to the receiving pin, on the worst setup path to
 each endpoint (143 routes of 171 to 405 um, median 0.56 ps/um). The wire's
 226.2 ps therefore allow 224 um, measured as the Manhattan distance from
@@ -721,10 +725,10 @@ the port budgets, which count from the mean, hold for it. Both moves pass
 only buffers, never a clock gate. Free leaf nets whose flops arrive more than 15 ps
 before the median get delay buffers ahead of their driver. The SRAM clock pins
 are left off the tree while it is built. Each then hangs on its own row's net
-of the tile trunk described below, behind as many delay buffers as leave its
-write data from the tile at least 12 ps of hold at FF with placement parasitics
-(section 7.6). The addresses from the spill controller lose the same time
-from their cycle.
+of the tile trunk described below, behind as many delay buffers as bring it
+up to its tile's registers while leaving it at least 20 ps ahead of them at SS
+and FF with placement parasitics (section 7.6). The addresses from the spill
+controller lose the time that it is ahead from their cycle.
 
 The tile clock pins have a trunk of their own. A buffer at the pin feeds one
 at the spine centre, which splits into a north branch for rows 2 and 3 and a
@@ -887,7 +891,13 @@ Ports         Clock period     Outside       Inside after 28 ps uncertainty
 ============= ================ ============= =====================================
 
 The core budgets count from the mean clock arrival at the cluster's core
-registers, which the clock tree makes equal to the tiles' (section 8). The
+registers, which the clock tree makes equal to the tiles' (section 8).
+Sign-off takes that point from the register nearest the mean at every
+corner, chosen when the constraints are read, so the flow reads them only
+once its wire estimates or extraction are loaded. Read on bare wires, the
+choice fell on a register 41 ps before the mean at SS and 29 ps at FF, and
+the flow repaired hold on the edge stream inputs against an arrival that
+much too early (run r29's clock tree stage). The
 fabric budgets split a register-to-register path across the abutment with a
 neighbor cluster, so they count from the tiles' fabric registers: the cluster
 adds no register to the pass-through bus, which would change its latency, and
@@ -950,6 +960,13 @@ placed estimate that adds about 2,900 such cells a tile.
 
 ``F`` = 6 gives the placed tile nearest 25,000, and section 7.2 derives the
 outline from it.
+
+Hold repair uses the kit's HB delay cells, which the flow's dont-use list
+bars for every other use: an HB4xp67 gives about 34 ps at FF against 13 ps
+for a BUFx2, for 1.4 times the area. On the same placements, the clock tree
+stage's hold buffers fell from 2,756 to 1,366 at the tile and from 4,732 to
+2,203 at the cluster, where those on the edge stream inputs fell from 1,771
+to 530 (run r30's trials).
 
 The top level's own logic, without the tiles and SRAMs, mapped to 61,216
 cells at the first synthesis and to 39,286 cells (ASAP7 RVT SS map, commit

@@ -436,85 +436,6 @@ set die_top [um [$die_box yMax]]
 build_trunk $core_net   core_clk   core_trunk   2.0 $cts(root_buffer)
 build_trunk $fabric_net fabric_clk fabric_trunk [expr {$die_top - 2.0}] BUFx12f_ASAP7_75t_SL
 
-# ----------------------------------------------------------------------
-# SRAM clock pins on the tile trunks
-# ----------------------------------------------------------------------
-# A tile drives its SRAM's write data straight from its port flops, and
-# at the fast corner the data change about 45 ps after the tile's
-# registers, inside the SRAM's 50 ps hold time. With the SRAMs on
-# register leaves the write data missed hold by 47 ps at FF (run r26),
-# and the hold buffers on 1,024 bits moved the spine's logic. Each SRAM
-# is therefore clocked from its own row's trunk, through as many delay
-# buffers as leave its write data 12 ps of hold at the fast corner. The
-# addresses from the spill controller lose the same time from a cycle.
-# Judged on the tile's view, this still left the write data at -38.0 ps
-# in flat timing at FF after routing (run r29).
-set fast [lindex $flow(corners) end]
-set ram_hold_floor 12.0
-set ram_delay_cell BUFx2_ASAP7_75t_L
-
-proc ram_hold {ram} {
-    set worst 1e30
-    foreach path [find_timing_paths -to [get_pins [$ram getName]/wd_in*] -path_delay min \
-            -group_path_count 1 -corner $::fast] {
-        set worst [expr {min($worst, [get_property $path slack])}]
-    }
-    if {$worst > 1e29} { error "clock.tcl: no hold path to [$ram getName]/wd_in" }
-    return $worst
-}
-
-set ram_delays 0
-proc ram_delay {ram count} {
-    global ram_delays ram_delay_cell
-    set pin [$ram findITerm clk]
-    for {set step 0} {$step < $count} {incr step} {
-        incr ram_delays
-        insert_buffer -net [[$pin getNet] getName] -buffer_cell $ram_delay_cell \
-            -load_pins [pin_names [list $pin]] \
-            -buffer_name ram_clock_delay$ram_delays -net_name ram_clock_delay$ram_delays
-    }
-}
-
-dict for {index ram} $rams {
-    [$ram findITerm clk] connect [[[dict get $tiles $index] findITerm core_clk] getNet]
-}
-estimate_parasitics -placement
-set ram_start {}
-dict for {index ram} $rams {
-    dict set ram_start $index [ram_hold $ram]
-    dict set ram_count $index 1
-    ram_delay $ram 1
-}
-estimate_parasitics -placement
-
-# One delay step measured, then the rest at once, then single steps
-# while a whole step still fits above the floor
-dict for {index ram} $rams {
-    set hold [ram_hold $ram]
-    set step [expr {max(5.0, [dict get $ram_start $index] - $hold)}]
-    dict set ram_step $index $step
-    set more [expr {max(0, int(floor(($hold - $ram_hold_floor) / $step)) - 1)}]
-    ram_delay $ram $more
-    dict incr ram_count $index $more
-}
-estimate_parasitics -placement
-for {set pass 0} {$pass < 6} {incr pass} {
-    set added 0
-    dict for {index ram} $rams {
-        set hold [ram_hold $ram]
-        if {$hold - [dict get $ram_step $index] < $ram_hold_floor} continue
-        ram_delay $ram 1
-        dict incr ram_count $index
-        incr added
-    }
-    if {!$added} break
-    estimate_parasitics -placement
-}
-dict for {index ram} $rams {
-    puts [format "%-32s %2d delay buffers  write data hold %6.1f ps at %s" [$ram getName] \
-        [dict get $ram_count $index] [ram_hold $ram] $fast]
-}
-
 proc tile_pin_arrivals {mterm} {
     global tiles
     set arrivals {}
@@ -574,6 +495,155 @@ for {set step 0} {$step < 16} {incr step} {
 }
 puts [format "tile core_clk pins  %s ps" [lmap a [tile_pin_arrivals core_clk] {format %.1f $a}]]
 puts [format "tile fabric_clk pins  %s ps" [lmap a [tile_pin_arrivals fabric_clk] {format %.1f $a}]]
+
+# ----------------------------------------------------------------------
+# SRAM clock pins on the tile trunks
+# ----------------------------------------------------------------------
+# A tile drives its SRAM's write data straight from its port flops, and
+# at the fast corner the data change about 45 ps after the tile's
+# registers, inside the SRAM's 50 ps hold time. With the SRAMs on
+# register leaves the write data missed hold by 47 ps at FF (run r26),
+# and the hold buffers on 1,024 bits moved the spine's logic. Each SRAM
+# is therefore clocked from its own row's trunk through delay buffers,
+# which bring it up to the tile's registers: the tile pin's arrival plus
+# the mean register latency behind the pin that the tile's view of the
+# corner gives. It stays at least ram_early ps ahead of them at SS and
+# FF, so that a write data bit does not change inside the SRAM's hold
+# window (design review T3). The trunk and the tile's tree scale alike
+# from SS to FF, unlike the cluster's register tree, so the SRAM is not
+# set against the cluster's registers: the addresses, enables and masks
+# from the spill controller get hold repair instead. Nor is it taken
+# much further ahead: the read data into the tile, whose SRAM model has
+# one delay at every corner, would lose at SS the hold that the lead
+# gains (an estimate from the views' hold arcs, not a run).
+#
+# Run r29 set the delay by the write data's hold slack on the tile's
+# view instead. A view carries one clock-to-output arc a pin, the
+# latest, so the hold it gave was 47 ps too good: the SRAM clocks came
+# about 70 ps after the tile's registers at both corners and flat timing
+# read -38.0 ps of hold at FF after routing.
+set fast [lindex $flow(corners) end]
+set ram_early      20.0                                 ;# ps
+set ram_delay_cell BUFx2_ASAP7_75t_L
+
+set tile_registers {}
+foreach corner [list $slow $fast] {
+    set file build/agg_tile/reports/view_core_clk_${corner}_ps
+    if {![file exists $file]} { error "clock.tcl: $file is missing; write the tile's views first" }
+    dict set tile_registers $corner [string trim [read [open $file]]]
+}
+
+proc corner_arrival {name corner} {
+    # The arrivals are read from the timing graph, which is brought up to
+    # date first
+    sta::worst_slack_cmd max
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} { error "clock.tcl: no timing pin $name" }
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising core_clk $corner]} { error "clock.tcl: no core_clk arrival at $name at $corner" }
+    return [sta::time_sta_ui [dict get $rising core_clk $corner]]
+}
+
+# The SRAM clock's distance ahead of its tile's registers at one corner
+proc ram_lead {index corner} {
+    global tiles rams tile_registers
+    set tile_pin [corner_arrival [[dict get $tiles $index] getName]/core_clk $corner]
+    set ram_pin  [corner_arrival [[dict get $rams $index] getName]/clk $corner]
+    return [expr {$tile_pin + [dict get $tile_registers $corner] - $ram_pin}]
+}
+
+# The delay buffers stand at the SRAM's clock pin, so that the trunk's
+# row buffer drives the long wire from the spine and each delay buffer a
+# short one.
+set ram_delays 0
+proc ram_delay {ram count} {
+    global ram_delays ram_delay_cell
+    set pin [$ram findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    if {!$found} { error "clock.tcl: no shape on [$ram getName]/clk" }
+    for {set step 0} {$step < $count} {incr step} {
+        incr ram_delays
+        insert_buffer -net [[$pin getNet] getName] -buffer_cell $ram_delay_cell \
+            -load_pins [pin_names [list $pin]] -location [list [um $x] [um $y]] \
+            -buffer_name ram_clock_delay$ram_delays -net_name ram_clock_delay$ram_delays
+    }
+}
+
+dict for {index ram} $rams {
+    [$ram findITerm clk] connect [[[dict get $tiles $index] findITerm core_clk] getNet]
+}
+estimate_parasitics -placement
+
+# The first buffer takes over the long wire from the trunk (about 65 ps
+# on r29's placement) and the rest add about 18 ps each at SS, so the
+# step is measured on the second.
+dict for {index ram} $rams {
+    ram_delay $ram 1
+    dict set ram_count $index 1
+}
+estimate_parasitics -placement
+set ram_start {}
+dict for {index ram} $rams {
+    foreach corner [list $slow $fast] { dict set ram_start $index $corner [ram_lead $index $corner] }
+    if {[ram_lead $index $slow] < $ram_early + 20.0 || [ram_lead $index $fast] < $ram_early + 20.0} continue
+    dict incr ram_count $index
+    ram_delay $ram 1
+}
+estimate_parasitics -placement
+
+# Steps that still leave the clock ram_early ahead at both corners
+proc ram_steps_left {index} {
+    global ram_step ram_early slow fast
+    set left 1000
+    foreach corner [list $slow $fast] {
+        set room [expr {[ram_lead $index $corner] - $ram_early}]
+        set left [expr {min($left, int(floor($room / [dict get $ram_step $index $corner])))}]
+    }
+    return $left
+}
+
+# One delay step measured at each corner, then all but one of the rest at
+# once, then single steps while a whole step still fits. An SRAM already
+# within a margin and a step of its tile's registers after one buffer gets
+# no more.
+dict for {index ram} $rams {
+    foreach corner [list $slow $fast] {
+        set step [expr {[dict get $ram_count $index] < 2 ? 1e6 :
+                        max(3.0, [dict get $ram_start $index $corner] - [ram_lead $index $corner])}]
+        dict set ram_step $index $corner $step
+    }
+    set more [expr {max(0, [ram_steps_left $index] - 1)}]
+    ram_delay $ram $more
+    dict incr ram_count $index $more
+}
+estimate_parasitics -placement
+for {set pass 0} {$pass < 6} {incr pass} {
+    set added 0
+    dict for {index ram} $rams {
+        if {[ram_steps_left $index] < 1} continue
+        ram_delay $ram 1
+        dict incr ram_count $index
+        incr added
+    }
+    if {!$added} break
+    estimate_parasitics -placement
+}
+
+proc ram_hold {ram} {
+    set worst 1e30
+    foreach path [find_timing_paths -to [get_pins [$ram getName]/wd_in*] -path_delay min \
+            -group_path_count 1 -corner $::fast] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    if {$worst > 1e29} { error "clock.tcl: no hold path to [$ram getName]/wd_in" }
+    return $worst
+}
+dict for {index ram} $rams {
+    puts [format "%-32s %2d delay buffers  ahead of the tile's registers %5.1f ps at %s, %5.1f ps at %s  write data hold on the view %6.1f ps at %s" \
+        [$ram getName] [dict get $ram_count $index] [ram_lead $index $slow] $slow [ram_lead $index $fast] $fast \
+        [ram_hold $ram] $fast]
+}
+
 
 # ----------------------------------------------------------------------
 # Fabric reset register

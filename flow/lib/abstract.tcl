@@ -14,12 +14,6 @@ set flow(corners) [list $corner]
 set source $::env(ABSTRACT_FROM)
 open_stage $flow(build)/$source.odb
 
-# The SDC skips its driving cells for a view, because write_timing_model
-# would fold the clock driver into every arc.
-set ::abstract_view    1
-set ::clock_tree_built 1
-read_sdc $design(sdc)
-
 # A routed database is timed on the finish stage's SPEF (extraction
 # alone annotates nothing, so views written after it alone had no wire
 # parasitics), an earlier one on placement estimates.
@@ -31,6 +25,14 @@ if {$source eq "6_finish"} {
 } else {
     estimate_parasitics -placement
 }
+
+# The SDC skips its driving cells for a view, because write_timing_model
+# would fold the clock driver into every arc. It is read after the
+# parasitics, so that the port budgets' reference register is chosen on
+# the wires.
+set ::abstract_view    1
+set ::clock_tree_built 1
+read_sdc $design(sdc)
 
 write_timing_model -library_name $design(top)_$corner -cell_name $design(top) \
     $flow(build)/$design(top)_$corner.lib

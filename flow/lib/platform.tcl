@@ -76,12 +76,29 @@ proc open_stage {odb} {
 
 # Constraints of the flow: the functional SDC with scan enable free, so
 # that shift paths get hold repair and the enable net gets buffered.
+#
+# Once the tree is built, the SDC counts the port budgets from the
+# register nearest the mean clock arrival, chosen while it is read. Read
+# on bare wires, the choice fell on a register 41 ps before the mean at
+# SS and 29 ps at FF once the wires were estimated (run r29's clock tree
+# stage), so the flow saw every input 41 ps early and gave the edge
+# stream inputs about 40 ps more hold buffers than sign-off needs (about
+# five a bit, which crowded the south spine). The caller therefore names
+# the parasitics: "placement" estimates them here first, "loaded" means a
+# SPEF is already read.
 # Sign-off times the enable only in the shift mode, at 10 ns, so here it
 # gets a 5 ns bound rather than a false path, which would leave every
 # scan pin unconstrained. It is timed against both clocks, so a
 # multicycle would compare the edges of one with the other. It is held
 # steady around every shift clock, so it needs no hold repair.
-proc read_flow_sdc {} {
+proc read_flow_sdc {{parasitics ""}} {
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        switch -- $parasitics {
+            placement { estimate_parasitics -placement }
+            loaded    {}
+            default   { error "read_flow_sdc: with the tree built, name the parasitics (placement or loaded), since the port budgets' reference register is chosen on them" }
+        }
+    }
     read_sdc $::design(sdc)
     unset_case_analysis [get_ports $::scan(enable)]
     set_max_delay 5000 -ignore_clock_latency -from [get_ports $::scan(enable)]
@@ -92,6 +109,22 @@ proc read_flow_sdc {} {
     if {[info exists ::place(max_fanout)]} {
         set_max_fanout $::place(max_fanout) [current_design]
     }
+}
+
+# Hold repair with the platform's delay cells. repair_timing -hold takes
+# the buffer with the most delay for its area, and the platform's
+# dont-use list (*xp*) bars the HB delay cells, so hold was mended with
+# BUFx2 at about 13 ps each at FF: four a bit on the cluster's edge stream
+# inputs (1,771 of 4,732 hold buffers at run r30's clock tree stage), in
+# the few rows under their pins. The delay cells are freed for hold repair
+# alone; HB4xp67 gives about 34 ps at FF for 1.4 times the area of BUFx2.
+proc repair_hold {args} {
+    set delay_cells [get_lib_cells -quiet */HB*xp67_ASAP7_75t_*]
+    if {![llength $delay_cells]} { error "repair_hold: no HB delay cells in the libraries" }
+    unset_dont_use $delay_cells
+    set failed [catch {repair_timing -hold {*}$args} error options]
+    set_dont_use $delay_cells
+    if {$failed} { return -options $options $error }
 }
 
 proc dont_use_cells {} {

@@ -19,11 +19,11 @@ source flow/$flow(level)/clock.tcl
 detailed_placement
 
 # Port budgets count from the mean register arrival, which exists only
-# now, so the constraints are read again with the tree built.
+# now, so the constraints are read again with the tree built, on the
+# placement's wire estimates.
 set ::clock_tree_built 1
-read_flow_sdc
+read_flow_sdc placement
 
-estimate_parasitics -placement
 report_clock_skew > $flow(reports)/4_cts_tree.skew.rpt
 report_clock_latency > $flow(reports)/4_cts_tree.latency.rpt
 report_stage 4_cts_tree
@@ -44,7 +44,7 @@ for {set round 1} {$round <= $cts(rounds) && $wns < 0} {incr round} {
     puts [format "setup repair round %d  WNS %.1f ps  gain %.1f ps" $round $wns $gain]
     if {$gain < $cts(min_gain)} break
 }
-repair_timing -hold -hold_margin $cts(hold_margin)
+repair_hold -hold_margin $cts(hold_margin)
 
 detailed_placement
 optimize_mirroring

@@ -15,8 +15,6 @@ set round  [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set input  [expr {$round == 1 ? "5_route" : "5_eco_[expr {$round - 1}]"}]
 set output [expr {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST) ? "5_eco" : "5_eco_$round"}]
 open_stage $flow(build)/$input.odb
-set ::clock_tree_built 1
-read_flow_sdc
 set_dont_use [dont_use_cells]
 set_routing_layers -signal $route(signal) -clock $route(clock)
 foreach {layer adjustment} $route(adjust) {
@@ -35,6 +33,8 @@ write_spef $flow(build)/$input.spef
 foreach corner $flow(corners) {
     read_spef -corner $corner $flow(build)/$input.spef
 }
+set ::clock_tree_built 1
+read_flow_sdc loaded
 report_stage ${output}_before
 
 # ----------------------------------------------------------------------
@@ -72,7 +72,7 @@ if {[info procs passthrough_nets] ne ""} {
 global_route -start_incremental
 repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
 repair_timing -setup -setup_margin $eco(setup_margin) -max_iterations $eco(iterations)
-repair_timing -hold  -hold_margin  $route(hold_margin) -max_iterations $eco(iterations)
+repair_hold -hold_margin $route(hold_margin) -max_iterations $eco(iterations)
 if {[file exists flow/$flow(level)/eco.tcl]} {
     source flow/$flow(level)/eco.tcl
 }

@@ -8,8 +8,6 @@ source flow/lib/platform.tcl
 source flow/lib/report.tcl
 
 open_stage $flow(build)/5_eco.odb
-set ::clock_tree_built 1
-read_sdc $design(sdc)
 
 # ----------------------------------------------------------------------
 # Fill and supplies
@@ -61,4 +59,8 @@ write_spef $flow(build)/6_final.spef
 foreach corner $flow(corners) {
     read_spef -corner $corner $flow(build)/6_final.spef
 }
+# Read after the SPEF, so that the port budgets' reference register is
+# chosen on the extracted wires, as sign-off chooses it.
+set ::clock_tree_built 1
+read_sdc $design(sdc)
 report_stage 6_finish

@@ -9,7 +9,7 @@ source flow/lib/report.tcl
 
 open_stage $flow(build)/4_cts.odb
 set ::clock_tree_built 1
-read_flow_sdc
+read_flow_sdc placement
 set_dont_use [dont_use_cells]
 
 # ----------------------------------------------------------------------
@@ -38,7 +38,7 @@ set rounds [expr {[info exists route(rounds)] ? $route(rounds) : 2}]
 for {set round 1} {$round <= $rounds} {incr round} {
     repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
     repair_timing -setup -setup_margin $cts(setup_margin) -max_iterations [expr {$cts(rounds) * $cts(iterations)}]
-    repair_timing -hold  -hold_margin  $route(hold_margin)
+    repair_hold -hold_margin $route(hold_margin)
     detailed_placement
     check_placement -verbose
     global_connect

@@ -9,7 +9,7 @@ source flow/lib/report.tcl
 
 open_stage $flow(build)/5_global_route.odb
 set ::clock_tree_built 1
-read_flow_sdc
+read_flow_sdc placement
 set_routing_layers -signal $route(signal) -clock $route(clock)
 
 # ----------------------------------------------------------------------

@@ -13,8 +13,6 @@ source flow/lib/vt_swap.tcl
 # threshold swaps alone, which change no wire.
 set input $::env(SWAP_FROM)
 open_stage $flow(build)/$input.odb
-set ::clock_tree_built 1
-read_flow_sdc
 
 # The SPEF comes from extract.tcl in a session of its own, since
 # extraction here would drop the router's patches from the database that
@@ -24,6 +22,8 @@ if {![file exists $spef]} { error "vt_swap.tcl: $spef is missing; run extract.tc
 foreach corner $flow(corners) {
     read_spef -corner $corner $spef
 }
+set ::clock_tree_built 1
+read_flow_sdc loaded
 report_stage 5_vt_swap_before
 
 # ----------------------------------------------------------------------
