@@ -53,13 +53,14 @@ abstract:  $(BUILD)/$(LEVEL).lef
 
 # The ECO stage runs three rounds at the tile, each rerouting the whole
 # block inside its guides (run r26: -5.7 ps on 12 endpoints after the
-# third). At the cluster one round repaired slew, setup and hold, and its
-# reroute stalled at about 290 violations in the south spine (run r29),
-# so it is off there until that area routes clean (ECO=1 runs one round).
+# third). The cluster runs one round: its reroute stalled at about 290
+# violations in the south spine in run r29, under about five hold buffers
+# a bit on the edge stream inputs, and converged to none in run r30 with
+# the port budgets' reference register corrected and delay cells for hold.
 # Each level then closes its last setup paths by threshold swaps on the
 # routed database, which change no wire.
 ECO_agg_tile    := 1
-ECO_agg_cluster := 0
+ECO_agg_cluster := 1
 ECO ?= $(ECO_$(LEVEL))
 
 # Views come from the final database, or from an earlier stage so that

@@ -513,11 +513,14 @@ the checks of the reference and cycle models.
        repairs hold on the eight ``spl_data`` buses, with the added delay
        counted in the 566 ps outside the tile.
        The first way was taken: each SRAM clock pin hangs on its row's tile
-       trunk behind delay buffers that leave the write data at least 12 ps
-       of hold at FF with placement parasitics (sections 7.6 and 8). At the global
-       route of run r29 the repair added 5 hold buffers, against 1,622 in
-       run r26. Flat timing of the routed r29 still reads -38.0 ps of hold
-       at FF on these paths, so the target is to be judged on flat timing.
+       trunk behind delay buffers (sections 7.6 and 8). In run r29 their
+       number was set by the write data's hold on the tile's view, which
+       carries only the latest clock-to-output, and flat timing read
+       -38.0 ps of hold at FF. Since run r30 the SRAM clock is set at least
+       20 ps ahead of the tile's mean register arrival at SS and FF (31.3 and
+       53.2 ps ahead at the clock tree stage), and the write data are no
+       longer among the worst hold paths of r30's flat timing, whose report
+       does not give their slack.
      - Cluster hold at FF after routing with extracted parasitics, flat
        timing at FF, and the clock tree stage report of SRAM clock arrival
        against the tile registers at SS and FF
@@ -604,7 +607,7 @@ the reset X check                          L10
 the floorplan figures test                 C9
 the IR checks' tests                       C3
 the outline trial (r24)                    T1, T2, T4, T5, T6
-cluster hold at FF after routing           T3, run r29
+cluster hold at FF after routing           T3, runs r29 and r30
 the cluster's equivalence and RTL checks   C11, C12
 the tile of run r28                        C13
 the reset bench runs and run r29           C14

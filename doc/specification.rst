@@ -961,12 +961,16 @@ placed estimate that adds about 2,900 such cells a tile.
 ``F`` = 6 gives the placed tile nearest 25,000, and section 7.2 derives the
 outline from it.
 
-Hold repair uses the kit's HB delay cells, which the flow's dont-use list
-bars for every other use: an HB4xp67 gives about 34 ps at FF against 13 ps
-for a BUFx2, for 1.4 times the area. On the same placements, the clock tree
-stage's hold buffers fell from 2,756 to 1,366 at the tile and from 4,732 to
-2,203 at the cluster, where those on the edge stream inputs fell from 1,771
-to 530 (run r30's trials).
+The cluster's hold repair uses the kit's HB delay cells first, which the
+flow's dont-use list bars for every other use: an HB4xp67 gives about 34 ps
+at FF against 13 ps for a BUFx2, for 1.4 times the area. On r29's placement
+the clock tree stage's hold buffers fell from 4,732 to 2,203, and those on
+the edge stream inputs from 1,771 to 530 (run r30). A second pass with the
+ordinary buffers takes the endpoints where a delay cell's 70 ps at SS would
+break setup. The tile keeps the ordinary buffers: with the delay cells its
+hold buffers fell from 2,756 to 1,366, but its trial in run r30 missed hold
+by 8.9 ps at ``core_rst_n`` and slew on two scan inputs behind the weak
+cells, where run r28 passed.
 
 The top level's own logic, without the tiles and SRAMs, mapped to 61,216
 cells at the first synthesis and to 39,286 cells (ASAP7 RVT SS map, commit

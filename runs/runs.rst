@@ -122,4 +122,5 @@ r25      r25-cluster-closure.rst            fabric budgets and clocks close, rou
 r26, r28 r26-clean-signoff.rst              make signoff of record, tile signed off on the current flow
 r27      r27-threshold-swaps.rst            ECO stage ends with threshold swaps, cluster reset fanout to be split
 r29      r29-cluster-reset-sram-clock.rst   reset copies and SRAM clocks kept, cluster ECO off until the south spine routes
+r30      r30-reference-hold-cells.rst       reference register and SRAM clocks kept, delay cells at the cluster only, ECO on
 ======== ================================== ==============================================

@@ -60,6 +60,11 @@ set scan(behind)       [dict create 4 u_tile0]
 set place(density)     0.55
 set place(max_fanout)  24                           ;# see read_flow_sdc
 
+# Hold repair with the kit's delay cells, which take the edge stream
+# inputs' hold buffers under the south pins from 1,771 to 530 at the
+# clock tree stage (run r30; see repair_hold)
+set flow(hold_cells)   1
+
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------

@@ -111,20 +111,28 @@ proc read_flow_sdc {{parasitics ""}} {
     }
 }
 
-# Hold repair with the platform's delay cells. repair_timing -hold takes
-# the buffer with the most delay for its area, and the platform's
-# dont-use list (*xp*) bars the HB delay cells, so hold was mended with
-# BUFx2 at about 13 ps each at FF: four a bit on the cluster's edge stream
-# inputs (1,771 of 4,732 hold buffers at run r30's clock tree stage), in
-# the few rows under their pins. The delay cells are freed for hold repair
-# alone; HB4xp67 gives about 34 ps at FF for 1.4 times the area of BUFx2.
+# Hold repair. repair_timing -hold takes the buffer with the most delay
+# for its area, and the platform's dont-use list (*xp*) bars the HB delay
+# cells, so hold is mended with BUFx2 at about 13 ps each at FF. A level
+# with flow(hold_cells) frees the delay cells for a first pass: HB4xp67
+# gives about 34 ps at FF for 1.4 times the area of BUFx2, and it took the
+# cluster's hold buffers at the clock tree stage from 4,732 to 2,203, four
+# a bit to one on the edge stream inputs under the south pins (run r30).
+# Where a delay cell's 70 ps at SS would break setup, that pass leaves
+# the endpoint, so a second pass with the ordinary buffers follows. The
+# tile keeps the ordinary buffers: with the delay cells alone, its trial
+# in r30 missed hold by 8.9 ps at core_rst_n and slew on 2 scan inputs
+# behind the weak cells.
 proc repair_hold {args} {
-    set delay_cells [get_lib_cells -quiet */HB*xp67_ASAP7_75t_*]
-    if {![llength $delay_cells]} { error "repair_hold: no HB delay cells in the libraries" }
-    unset_dont_use $delay_cells
-    set failed [catch {repair_timing -hold {*}$args} error options]
-    set_dont_use $delay_cells
-    if {$failed} { return -options $options $error }
+    if {$::flow(hold_cells)} {
+        set delay_cells [get_lib_cells -quiet */HB*xp67_ASAP7_75t_*]
+        if {![llength $delay_cells]} { error "repair_hold: no HB delay cells in the libraries" }
+        unset_dont_use $delay_cells
+        set failed [catch {repair_timing -hold {*}$args} error options]
+        set_dont_use $delay_cells
+        if {$failed} { return -options $options $error }
+    }
+    repair_timing -hold {*}$args
 }
 
 proc dont_use_cells {} {

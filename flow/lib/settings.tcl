@@ -14,6 +14,7 @@ set flow(threads)      [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4
 set flow(corners)      {SS FF}                           ;# slow first: synthesis and repair
 set flow(vt)           {L R SL}                          ;# Vt flavours in the session
 set flow(dont_use)     {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DFFHQx4* DH* DL* *ASRH* ICG*}
+set flow(hold_cells)   0                                 ;# HB delay cells for hold repair (see repair_hold)
 
 # ----------------------------------------------------------------------
 # Design

@@ -1,0 +1,243 @@
+.. ======================================================================
+.. r30-reference-hold-cells.rst  Port budget reference, hold cells, SRAM clock
+.. ======================================================================
+
+=========================================================================
+r30: port budget reference, hold delay cells and SRAM clock, both levels
+=========================================================================
+
+1. Run
+======
+
+Two trials of the flow of commit 69e7666, each in a scratch folder:
+
+- **Cluster**: from the clock tree stage on run r29's placement (the same
+  RTL, synthesis and floorplan), on run r28's tile views, with the ECO round
+  on (``ECO=1``). The clock tree stage ran at 13 threads and the later
+  stages at 11.
+- **Tile**: ``make finish abstract LEVEL=agg_tile THREADS=4`` from an empty
+  build folder, then its full sign-off.
+
+Commit 69e7666 changes three things against run r29.
+
+- **Reference register of the port budgets.** Sign-off counts the core port
+  budgets from the register nearest the mean clock arrival at every corner,
+  chosen when the SDC is read. Every flow stage read the SDC before loading
+  its parasitics, so its choice was made on bare wires: at r29's clock tree
+  stage it fell on a register 41 ps before the mean at SS and 29 ps at FF
+  once the wires were estimated. The flow then repaired hold on every input
+  against an arrival that much too early. In r29's sign-off the edge stream
+  inputs held 36 to 89 ps at FF (median 53 ps) behind about five hold
+  buffers a bit, the cells that crowded the south spine under their pins.
+  Each stage now loads its estimates or SPEF first; ``read_flow_sdc`` stops
+  with an error when the tree is built and the caller names no parasitics,
+  seen once in a test session:
+
+  .. code-block:: text
+
+     read_flow_sdc without parasitics: stopped: read_flow_sdc: with the tree
+     built, name the parasitics (placement or loaded), since the port
+     budgets' reference register is chosen on them
+
+  The cause recorded in r29 for the south spine, a gated ``head_data``
+  branch 27 to 57 ps late, was wrong: measured on r29's routed database
+  with its SPEF, the ``head_data`` flops arrive at 517.6 to 545.6 ps at SS
+  against a mean of 526.0 ps, and r29's figures had been read against the
+  early register.
+
+- **Hold delay cells.** ``repair_timing -hold`` takes the buffer with the
+  most delay for its area, and the platform's dont-use list bars the HB
+  delay cells, so hold was mended with BUFx2 at about 13 ps each at FF.
+  The cluster's hold repair now frees the HB cells for a first pass (one
+  HB4xp67 gives about 34 ps at FF); commit 69e7666 did so at both levels,
+  the commit after it at the cluster only (section 4).
+
+- **SRAM clocks.** The number of delay buffers on each SRAM's clock was set
+  by the write data's hold slack on the tile's view at FF. A view carries
+  one clock-to-output arc a pin, the latest, so that slack was about 47 ps
+  too good, and r29's SRAMs arrived about 70 ps after the tile's registers.
+  The buffers are now set against the tile's registers, the tile pin's
+  arrival plus the mean register latency behind it from the tile's view of
+  the corner, and each SRAM stays at least 20 ps ahead of them at SS and FF
+  (review case T3).
+
+2. Cluster by stage
+===================
+
+Setup is the flow's worst slack at SS, on its own parasitics.
+
+================================== ================== ==================
+Stage                              r29                r30
+================================== ================== ==================
+clock tree, setup                  -2.7 ps            -23.7 ps
+hold buffers at the clock tree     5,413 (BUFx2)      2,203 (HB4xp67)
+  of them on the edge stream       2,198              530
+global route, overflow             0                  0
+global route, before its repair    -61.8 ps           -102.1 ps
+global route, after its round      -99.7 ps           -44.3 ps
+detailed route, violations         33                 0
+ECO round's reroute                stopped at 290     0 violations
+routed, before threshold swaps     -132.1 ps          -26.4 ps
+after threshold swaps              -4.0 ps            -23.3 ps
+================================== ================== ==================
+
+The SRAMs took 6 delay buffers each (r29: 11), which left them 31.3 to
+31.6 ps ahead of the tile's registers at SS and 53.2 to 53.3 ps at FF with
+placement parasitics. The clock tree stage lifted 8 late port registers.
+
+The first detailed route ended without a violation in 10 iterations
+(38 minutes at 11 threads):
+
+.. code-block:: text
+
+   40734 13457 12761 1367 308 97 13 12 12 0
+
+The ECO round found 756 slew misses and added 552 buffers for them,
+resized 1,712 cells (1,585 by threshold) and added 465 hold buffers. Its
+reroute, which stalled at about 290 violations in r29, converged in
+17 iterations (60 minutes with the repair):
+
+.. code-block:: text
+
+   46792 17050 16763 2782 1279 656 337 161 153 110 46 19 19 3 2 2 0
+
+The threshold swaps changed 225 cells and gained 3.1 ps: the worst paths,
+from ``wb_ready`` into the distributor's ``ready_q`` and ``ready_entry``
+flops, are SLVT already. That path runs from the north port across the
+spine through 10 cells, and it meets a reference that the derates put
+29 ps late at SS against a capture flop put 28 ps early.
+
+Run times of the trial: clock tree 1,022 s, global route 869 s, route
+2,292 s, ECO round 3,575 s, extraction 55 s, swaps 112 s, finish 167 s,
+GDS 91 s.
+
+3. Cluster sign-off
+===================
+
+The finished cluster went through a full sign-off (``signoff run
+--record``, 10 jobs, 34 minutes) in the trial's checkout, whose pending list
+was still r29's. It is SIGNOFF FAIL with 23 checks passed. Routing, DRC, LVS
+and the clock checks failed only because their r29 pending rows no longer
+matched a miss ("nothing fails under the pending row"); this commit removes
+those rows. Under it, the run's misses are setup, hold and slew, all listed.
+
+=============================== ====================== ======================
+Figure                          r29                    r30
+=============================== ====================== ======================
+setup, SS                       -4.0 ps, 1             -24.0 ps, 3
+hold, FF                        -14.2 ps, 44           -12.6 ps, 3
+slew pins over, SS              353                    32 (worst 353.2 ps)
+core port skew, SS              49.9 ps, 1 register    40.4 ps, none over
+clock pin slew, TT              42.0 ps                51.7 ps
+router violations               33                     0
+LVS shorts                      7                      0
+DRC markers                     2                      0
+IR drop VDD, VSS (estimate)     1.296%, 1.159%         1.209%, 1.130%
+power at TT (estimate)          146.3 mW               145.1 mW
+placed cells (sign-off)         69,109                 66,094
+=============================== ====================== ======================
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.023982 ns, wb_ready to
+        u_distributor.ready_q$_SDFF_PP1_/D; 3 of 21700 endpoints miss
+   fail hold/func/FF: -0.012608 ns, g_spill[5].u_spill.g_leaf[1].key[7]
+        to g_spill[5].u_spill.pair_first[4]/D; 3 of 21700 endpoints miss
+   fail slew/func/SS: 32 pins over; worst _63412_/B2 0.3532 ns
+
+The three hold misses are endpoints that the ECO round's repair left with
+delay cells alone, where one cell would have broken setup; the flow now
+follows the delay cells with a pass of ordinary buffers, which this run did
+not have. The setup misses are the ``wb_ready`` path of section 2.
+Equivalence, RTL, level, IR, power and mutant checks pass, the mutants with
+the two known survivors 9 and 28 (specification section 13).
+
+4. Tile trial
+=============
+
+The tile was built from an empty build folder at commit 69e7666 with HB
+delay cells in its hold repair (4 threads, 7,306 s to its views). The
+new reference register changed nothing up to global route: with it alone,
+a first start of the same build gave the clock tree stage's 2,756 hold
+buffers and the same slack as run r28, and was stopped there. The delay
+cells took the clock tree stage to 1,366 hold buffers. Its full sign-off
+is SIGNOFF FAIL with 24 checks passed, where r28 passed all 27:
+
+=============================== ====================== ======================
+Figure                          r28                    r30 trial
+=============================== ====================== ======================
+setup, SS                       +5.9 ps                +6.8 ps
+hold                            +6.0 ps                -8.9 ps at TT, 1 end
+slew pins over, SS              0                      2 (worst 337.5 ps)
+clock pin slew, TT              42.5 ps                62.5 ps, 4 pins
+placed cells (sign-off)         32,179                 30,969
+IR drop, worst rail             0.298%                 0.297%
+power at TT                     9.36 mW                9.23 mW
+=============================== ====================== ======================
+
+.. code-block:: text
+
+   fail hold/func/TT: -0.008949 ns, core_rst_n to
+        u_core_reset.reset_stage$_DFF_P_/D; 1 of 11999 endpoints miss
+   fail slew/func/SS: 2 pins over; worst
+        u_refill_stage.entry_match[24]$_DFF_P_/SI 0.3375 ns
+   fail slew/func/TT (clock pins): 62.536 ps (at most 60),
+        g_leaf[2].u_leaf.second_element[107]$_DFF_P_/CLK; 4 of 5899 over
+
+An HB cell adds about 70 ps at SS, more than the setup budget of
+``core_rst_n`` leaves, so the repair left that input, and the two scan
+inputs over the slew limit sit behind the weak delay cells. The clock pin
+slew rose on one leaf of ``g_leaf[2]``; its cause was not traced. The tile
+therefore keeps the ordinary buffers (the commit after 69e7666: the delay
+cells only where a level's setup asks for them, the cluster, and a second
+pass with the ordinary buffers after them), and r28 stays the tile of
+record. That flow was not run at the tile: with the delay cells off, its
+hold repair is the one of r28, and the reference register made no
+difference up to global route.
+
+5. Own checks
+=============
+
+``make -k checks`` ran on r28's tile and r30's cluster. Scan shift (44
+chains, 55,702 flops), reset X, clock trees, the floorplan and layout
+figures, the tile M6 drop and the IR check at 1.25 times the power (worst
+1.926% at ``u_tile0`` VDD against 3%, an estimate) pass. Flat timing fails:
+
+.. code-block:: text
+
+   corner mode   setup (ps)  hold (ps)
+   SS     func        -5.7       -2.4
+   FF     func       145.2      -48.4
+   -5.68  g_spill[4].u_spill.outstanding[4][0] -> g_spill[4] SRAM (setup, SS)
+   -48.42 u_tile6/pop_report[2] -> g_spill[6].u_spill.pop_q[2] (hold, FF)
+
+Against r29, the path from the collector's reset copy into the tiles'
+output gate enables (-48.1 ps) is gone: the worst setup path from the spine
+into a tile now has 15.7 ps, after the ECO round's slew repair. The SRAM
+write data from the tiles, -38.0 ps of hold at FF in r29, are no longer
+among the worst paths of the report, which lists the five worst of each
+crossing and does not give their slack; the hold at the ``fabric_rst_n``
+port is -21.3 ps at FF (r29: -44.1 ps). The worst hold is now the tiles' ``pop_report`` flops into the spill
+controllers' ``pop_q`` flops: in the flat netlist at FF, with the FF
+extraction, tile 6's flop clocks at 291.6 ps and the spill controller's at
+426.6 ps. The clock tree check, on the flow's single SPEF, has the tile
+pins at 216.0 to 243.3 ps at FF and the cluster's registers at a mean of
+359.4 ps, which with the tile's 131.1 ps of insertion balances them. The
+trunk to the tiles is mostly wire, which the FF extraction makes faster,
+so the flow's balance at one SPEF leaves the tiles' registers early at FF.
+The tile views carry the latest clock-to-output only, so the cluster's
+sign-off does not see this hold.
+
+6. Not run or open
+==================
+
+- No clean ``make signoff`` ran. The cluster trial started from r29's
+  placement on r28's views, and the tile trial's flow (delay cells at the
+  tile) is not the committed one.
+- The pass of ordinary buffers after the delay cells, and the tile without
+  delay cells under the new reference register, were not run.
+- The ``wb_ready`` path (-24.0 ps), 32 slew pins after one ECO round, the
+  flat hold from ``pop_report`` to ``pop_q`` at FF and the SRAM address
+  setup in flat timing (-5.7 ps) are open.
+- The cause of the tile trial's clock pin slew (62.5 ps on one leaf) was not
+  traced.
