@@ -218,15 +218,25 @@ write data from the tiles, -38.0 ps of hold at FF in r29, are no longer
 among the worst paths of the report, which lists the five worst of each
 crossing and does not give their slack; the hold at the ``fabric_rst_n``
 port is -21.3 ps at FF (r29: -44.1 ps). The worst hold is now the tiles' ``pop_report`` flops into the spill
-controllers' ``pop_q`` flops: in the flat netlist at FF, with the FF
-extraction, tile 6's flop clocks at 291.6 ps and the spill controller's at
-426.6 ps. The clock tree check, on the flow's single SPEF, has the tile
-pins at 216.0 to 243.3 ps at FF and the cluster's registers at a mean of
-359.4 ps, which with the tile's 131.1 ps of insertion balances them. The
-trunk to the tiles is mostly wire, which the FF extraction makes faster,
-so the flow's balance at one SPEF leaves the tiles' registers early at FF.
-The tile views carry the latest clock-to-output only, so the cluster's
+controllers' ``pop_q`` flops: in the flat netlist at FF tile 6's flop
+clocks at 291.6 ps and the spill controller's at 426.6 ps. The clock tree
+check has the tile pins at 216.0 to 243.3 ps at FF and the cluster's
+registers at a mean of 359.4 ps, which with the tile's 131.1 ps of
+insertion balances them on the views; the sign-off's SS and FF extractions
+give the same arrivals as the flow's one SPEF here. The tile views carry the latest clock-to-output only, so the cluster's
 sign-off does not see this hold.
+
+The same path timed on r30's sign-off SPEF with the tile's views, at FF,
+shows where the two models part. The trunk reaches the row buffer at the
+same time in both (170.8 ps against 170.5 ps flat). The views then put
+37.1 ps on the last wire to the tile's clock pin, with a 124.9 ps slew
+there, where the flat netlist has about 4 ps to the tile's first clock
+buffer, and the view's clock-to-output arc (the latest) is about 50 ps
+longer than the flat path. The cluster balances its registers against the
+tile pin's arrival on the views, so at FF it balances them against tile
+registers that are about 35 ps earlier in the flat netlist. The cause of the
+37.1 ps (the view's 14.8 fF clock pin against the tile's own port net in the
+flat netlist, or that net's parasitics in the flat check) was not traced.
 
 6. Not run or open
 ==================
