@@ -145,10 +145,13 @@ placed cells (sign-off)         69,109                 66,094
         to g_spill[5].u_spill.pair_first[4]/D; 3 of 21700 endpoints miss
    fail slew/func/SS: 32 pins over; worst _63412_/B2 0.3532 ns
 
-The three hold misses are endpoints that the ECO round's repair left with
-delay cells alone, where one cell would have broken setup; the flow now
-follows the delay cells with a pass of ordinary buffers, which this run did
-not have. The setup misses are the ``wb_ready`` path of section 2.
+The ECO round's hold repair met its 10 ps margin on the round's own SPEF
+(462 endpoints, 465 delay cells), and the three hold misses came with the
+reroute after it. The round was started again on r30's routed database
+with the flow of the next commit, which follows the delay cells with a pass
+of ordinary buffers: that pass found no hold miss ("No hold violations
+found"), so it does not reach these three, and the run was stopped there.
+The setup misses are the ``wb_ready`` path of section 2.
 Equivalence, RTL, level, IR, power and mutant checks pass, the mutants with
 the two known survivors 9 and 28 (specification section 13).
 
@@ -244,8 +247,10 @@ flat netlist, or that net's parasitics in the flat check) was not traced.
 - No clean ``make signoff`` ran. The cluster trial started from r29's
   placement on r28's views, and the tile trial's flow (delay cells at the
   tile) is not the committed one.
-- The pass of ordinary buffers after the delay cells, and the tile without
-  delay cells under the new reference register, were not run.
+- The pass of ordinary buffers after the delay cells ran only in the
+  stopped repeat of the ECO round (section 3), where it found nothing to
+  repair; the tile without delay cells under the new reference register was
+  not run.
 - The ``wb_ready`` path (-24.0 ps), 32 slew pins after one ECO round, the
   flat hold from ``pop_report`` to ``pop_q`` at FF and the SRAM address
   setup in flat timing (-5.7 ps) are open.
