@@ -895,9 +895,10 @@ registers, which the clock tree makes equal to the tiles' (section 8).
 Sign-off takes that point from the register nearest the mean at every
 corner, chosen when the constraints are read, so the flow reads them only
 once its wire estimates or extraction are loaded. Read on bare wires, the
-choice fell on a register 41 ps before the mean at SS and 29 ps at FF, and
-the flow repaired hold on the edge stream inputs against an arrival that
-much too early (run r29's clock tree stage). The
+choice fell on a register about 7 ps before the mean at FF, and the
+flow repaired hold on the edge stream inputs against that early arrival
+(run r29's clock tree stage; chosen on the wires, their hold buffers there
+fell from 2,198 to 1,771 in run r30). The
 fabric budgets split a register-to-register path across the abutment with a
 neighbor cluster, so they count from the tiles' fabric registers: the cluster
 adds no register to the pass-through bus, which would change its latency, and

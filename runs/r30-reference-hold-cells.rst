@@ -24,11 +24,16 @@ Commit 69e7666 changes three things against run r29.
   budgets from the register nearest the mean clock arrival at every corner,
   chosen when the SDC is read. Every flow stage read the SDC before loading
   its parasitics, so its choice was made on bare wires: at r29's clock tree
-  stage it fell on a register 41 ps before the mean at SS and 29 ps at FF
-  once the wires were estimated. The flow then repaired hold on every input
-  against an arrival that much too early. In r29's sign-off the edge stream
-  inputs held 36 to 89 ps at FF (median 53 ps) behind about five hold
-  buffers a bit, the cells that crowded the south spine under their pins.
+  stage it fell on a register whose early arrival at FF, once the wires were
+  estimated, lay 28.6 ps before the mean, where the early derate puts a
+  register at the mean 21.6 ps before it: about 7 ps early (SS was not
+  compared the same way). The flow repaired hold on every input against
+  that early arrival. In r29's sign-off the edge stream inputs held 36 to
+  89 ps at FF (median 53 ps) behind about five hold buffers a bit, the cells
+  that crowded the south spine under their pins. With the choice made on
+  the wires alone, the first start of r30's clock tree stage gave the edge
+  stream 1,771 hold buffers instead of 2,198; the delay cells below did the
+  rest.
   Each stage now loads its estimates or SPEF first; ``read_flow_sdc`` stops
   with an error when the tree is built and the caller names no parasitics,
   seen once in a test session:
@@ -77,7 +82,7 @@ global route, before its repair    -61.8 ps           -102.1 ps
 global route, after its round      -99.7 ps           -44.3 ps
 detailed route, violations         33                 0
 ECO round's reroute                stopped at 290     0 violations
-routed, before threshold swaps     -132.1 ps          -26.4 ps
+routed (r30: after ECO), no swaps  -132.1 ps          -26.4 ps
 after threshold swaps              -4.0 ps            -23.3 ps
 ================================== ================== ==================
 
@@ -104,8 +109,9 @@ reroute, which stalled at about 290 violations in r29, converged in
 The threshold swaps changed 225 cells and gained 3.1 ps: the worst paths,
 from ``wb_ready`` into the distributor's ``ready_q`` and ``ready_entry``
 flops, are SLVT already. That path runs from the north port across the
-spine through 10 cells, and it meets a reference that the derates put
-29 ps late at SS against a capture flop put 28 ps early.
+spine through 10 cells. With the derates, its launch reference stands at
+591.6 ps and its capture flop at 533.3 ps at SS, against a mean register
+arrival of 555.1 ps.
 
 Run times of the trial: clock tree 1,022 s, global route 869 s, route
 2,292 s, ECO round 3,575 s, extraction 55 s, swaps 112 s, finish 167 s,

@@ -79,11 +79,11 @@ proc open_stage {odb} {
 #
 # Once the tree is built, the SDC counts the port budgets from the
 # register nearest the mean clock arrival, chosen while it is read. Read
-# on bare wires, the choice fell on a register 41 ps before the mean at
-# SS and 29 ps at FF once the wires were estimated (run r29's clock tree
-# stage), so the flow saw every input 41 ps early and gave the edge
-# stream inputs about 40 ps more hold buffers than sign-off needs (about
-# five a bit, which crowded the south spine). The caller therefore names
+# on bare wires, the choice fell on a register about 7 ps before the mean
+# at FF once the wires were estimated (run r29's clock tree stage),
+# and the flow repaired hold on every input against that early arrival:
+# chosen on the wires, the edge stream inputs' hold buffers at that stage
+# fell from 2,198 to 1,771 (run r30). The caller therefore names
 # the parasitics: "placement" estimates them here first, "loaded" means a
 # SPEF is already read.
 # Sign-off times the enable only in the shift mode, at 10 ns, so here it

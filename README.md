@@ -40,11 +40,12 @@ at TT. Its sign-off ran again at commit b40e024 and still passes all 27.
 
 Run r30 corrected three causes found in r29 (commit 69e7666). Every flow
 stage read its constraints before its parasitics, so the register that the
-port budgets count from was chosen on bare wires, 41 ps early at SS, and the
+port budgets count from was chosen on bare wires, about 7 ps early at FF, and the
 flow put about five hold buffers on each edge stream input, which crowded
-the south spine. The cluster's hold repair now uses the kit's HB delay cells
-first (4,732 hold buffers at the clock tree stage became 2,203, those on the
-edge stream 2,198 in r29 became 530). The SRAM clocks are set 20 ps or more
+the south spine (2,198 there, 1,771 with the choice made on the wires). The
+cluster's hold repair now uses the kit's HB delay cells first (4,732 hold
+buffers at the clock tree stage became 2,203, those on the edge stream
+530). The SRAM clocks are set 20 ps or more
 ahead of the tile's registers at SS and FF rather than by the hold on the
 tile's view, which carries only the latest clock-to-output and had left them
 about 70 ps late. The cluster then routed without a violation, its ECO round
