@@ -244,8 +244,14 @@ buffer, and the view's clock-to-output arc (the latest) is about 50 ps
 longer than the flat path. The cluster balances its registers against the
 tile pin's arrival on the views, so at FF it balances them against tile
 registers that are about 35 ps earlier in the flat netlist. The cause of the
-37.1 ps (the view's 14.8 fF clock pin against the tile's own port net in the
-flat netlist, or that net's parasitics in the flat check) was not traced.
+37.1 ps was not traced. One cause is likely in the flat check itself: the
+cluster's SPEF ends that net at the tile's pin (``u_tile6:core_clk``), which
+the flat netlist holds as a hierarchical pin, and the tile's SPEF, read under
+``u_tile6``, holds the rest of it to the first clock buffer. If the tool keeps
+one of the two networks for the joined net, the wire to the tile's first
+buffer loses its resistance, which would make flat timing optimistic on every
+net across a tile pin, here by about 33 ps on the clock. This is a weakness
+found by reasoning on the reports above, not yet checked.
 
 6. Not run or open
 ==================

@@ -68,7 +68,9 @@ floorplan and layout figures, the tile M6 drop and the IR check at 1.25
 times the power (worst 1.926% at `u_tile0` VDD against 3%, an estimate)
 pass. Flat timing fails: hold -48.4 ps at FF from the tiles' `pop_report`
 flops to the spill controllers' `pop_q` flops, whose clocks the flat
-netlist puts about 35 ps further apart at FF than the tile's views do,
+netlist puts about 35 ps further apart at FF than the tile's views do (the
+flat check may lose the resistance of nets across tile pins, where the two
+levels' SPEF meet; not yet checked),
 -21.3 ps at
 the `fabric_rst_n` port, and setup -5.7 ps at SS into an SRAM address. The
 IR maps in runs/pictures are r29's. `make activity` and `make handoff` last
