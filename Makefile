@@ -247,17 +247,29 @@ pictures:
 # Sign-off
 # ----------------------------------------------------------------------
 # Both levels to GDS, the tile's views from its final database, then
-# sign-off of each level and the project's own checks. A failed sign-off
-# does not stop the other level or the checks, and fails the target at
-# the end. The run time goes to build/signoff_runtime.txt.
+# sign-off of each level and the project's own checks. The tile's
+# sign-off runs on SIGNOFF_TILE_JOBS threads beside the cluster's flow,
+# which reads only the tile's views; the cluster's sign-off waits for it,
+# since it reads the tile's record. A failed sign-off does not stop the
+# other level or the checks, and fails the target at the end. The run
+# time goes to build/signoff_runtime.txt.
+SIGNOFF_TILE_JOBS ?= 2
 signoff:
 	@start=$$(date +%s); \
 	$(MAKE) LEVEL=agg_tile finish && \
-	$(MAKE) LEVEL=agg_tile abstract ABSTRACT_FROM=6_finish && \
-	$(MAKE) LEVEL=agg_cluster finish || exit 1; \
-	echo "flow to GDS $$(( $$(date +%s) - start )) s" > build/signoff_runtime.txt; \
+	$(MAKE) LEVEL=agg_tile abstract ABSTRACT_FROM=6_finish || exit 1; \
+	echo "tile flow to GDS and views $$(( $$(date +%s) - start )) s" > build/signoff_runtime.txt; \
+	( signoff run signoff/agg_tile.toml --record --out build/signoff/agg_tile -j $(SIGNOFF_TILE_JOBS) \
+	      > build/signoff_agg_tile.log 2>&1; echo $$? > build/signoff_agg_tile.rc ) & \
+	tile=$$!; \
+	$(MAKE) LEVEL=agg_cluster finish; flow=$$?; \
+	wait $$tile; \
+	cat build/signoff_agg_tile.log; \
+	echo "tile sign-off done $$(( $$(date +%s) - start )) s" >> build/signoff_runtime.txt; \
+	[ $$flow -eq 0 ] || exit 1; \
+	echo "flow to GDS $$(( $$(date +%s) - start )) s" >> build/signoff_runtime.txt; \
 	status=0; \
-	signoff run signoff/agg_tile.toml --record --out build/signoff/agg_tile || status=1; \
+	[ "$$(cat build/signoff_agg_tile.rc)" = 0 ] || status=1; \
 	signoff run signoff/agg_cluster.toml --record --out build/signoff/agg_cluster || status=1; \
 	echo "with sign-off $$(( $$(date +%s) - start )) s" >> build/signoff_runtime.txt; \
 	$(MAKE) -k checks || status=1; \

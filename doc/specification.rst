@@ -572,6 +572,13 @@ listed below. Tile ``t`` sits in row ``t mod 4`` (row 0 south). The y origins
 lie on the 0.192 um grid common to the M4 and M6 tracks, so the channel between
 rows is 2.028 um.
 
+The spine's logic is placed at a target density of 0.45. At 0.55 the
+distributor's block filled up to 66% of its 10 um bins, and the detailed router
+took its nets round the block: 7% of the cluster's nets over 3 fF came out of extraction
+with more than 1.5 times the wire RC of the global route's estimate, most of
+them in that block, and the ECO round's reroute stopped there with 57
+violations (run r32).
+
 ========== ======== =========== ============================ ===========
 Tiles      Column   x origin    y origins (rows 0 to 3)      Orientation
 ========== ======== =========== ============================ ===========
@@ -749,6 +756,13 @@ equals the tile pins' arrival plus the tile's insertion delay (its mean
 register latency at SS, within 12 ps, half a delay step). Spine flops that talk to a tile then see
 little skew. Flat timing across both levels confirms the boundary at every
 corner.
+
+The rows stop at each SRAM's halo, so the M1 and M2 rails beside an SRAM reach
+an M5 strap from one side only. Two large clock buffers at those rail ends
+beside the right SRAM column read 13.3 mV of VSS drop against 3.5 mV 4 um
+further out (run r32), so every buffer, inverter and gate of either clock
+network within 5 um of an SRAM's side, halo included, is moved that far out
+before legalization.
 
 ``fabric_clk`` enters the spine's north edge and reaches the eight fabric
 clock pins over a trunk of the same shape, built of SLVT buffers, so the pins

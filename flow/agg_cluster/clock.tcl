@@ -761,6 +761,85 @@ dict for {index tile} $tiles {
 puts [format "fabric register at %s %6.1f ps  tile fabric registers %6.1f ps" $fast \
     [mean_clock_arrival fabric_clk $fast] [expr {[mean_of $fast_pins] + $tile_fabric_fast}]]
 
+# ----------------------------------------------------------------------
+# Clock cells off the rail ends beside the SRAMs
+# ----------------------------------------------------------------------
+# The rows stop at each SRAM's halo, so the M1 and M2 rails beside an
+# SRAM reach an M5 strap from one side only, up to a strap pitch away.
+# Two large clock buffers stacked at the rail ends beside the right SRAM
+# column, a trunk repeater and a register tree buffer, read 13.3 mV of
+# VSS drop (1.90% against the cluster's 1.75%), where cells 4 um further
+# out read 3.5 mV; within 7 um of the other SRAM sides the worst cells
+# read 5.2 to 7.1 mV, and beside the tiles' edges at most 4.5 mV (run
+# r32's sign-off). Every buffer, inverter and gate of the clock network
+# that lies within rail_keep um of an SRAM's side, halo included, moves
+# that far out before legalization.
+set rail_keep 5.0                                       ;# um
+
+proc clock_network_cells {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach name {core_clk fabric_clk} { lappend nets [[$block findBTerm $name] getNet] }
+    set cells {}
+    set seen {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {[dict exists $seen [$inst getName]]} continue
+            if {![regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} continue
+            # A clock gate passes the clock from its CLK pin only
+            if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] ne "CLK"} continue
+            dict set seen [$inst getName] 1
+            lappend cells $inst
+            foreach out [$inst getITerms] {
+                if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+            }
+        }
+    }
+    return $cells
+}
+
+proc clear_rail_ends {} {
+    global rail_keep floorplan
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign $floorplan(macro_halo) halo_x halo_y
+    set zones {}
+    foreach inst [$block getInsts] {
+        if {![string match fakeram* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        lappend zones [list [expr {[$box xMin] - round(($halo_x + $rail_keep) * $dbu)}] [$box xMin] \
+                            [expr {[$box xMax] + round(($halo_x + $rail_keep) * $dbu)}] [$box xMax] \
+                            [expr {[$box yMin] - round($halo_y * $dbu)}] [expr {[$box yMax] + round($halo_y * $dbu)}]]
+    }
+    set moved 0
+    foreach inst [clock_network_cells] {
+        set box [$inst getBBox]
+        set x0 [$box xMin]
+        set x1 [$box xMax]
+        foreach zone $zones {
+            lassign $zone left_out left_in right_out right_in y0 y1
+            if {[$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+            if {$x1 > $left_out && $x0 < $left_in} {
+                set x [expr {$left_out - ($x1 - $x0)}]
+            } elseif {$x0 < $right_out && $x1 > $right_in} {
+                set x $right_out
+            } else {
+                continue
+            }
+            $inst setLocation $x [$box yMin]
+            incr moved
+            break
+        }
+    }
+    puts "clock cells moved off the rail ends beside the SRAMs: $moved"
+}
+clear_rail_ends
+estimate_parasitics -placement
+
 # report_clock_skew aborts inside OpenSTA's skew report on this design
 # (a table index out of range, seen after the tree), so here, and in the
 # stage that sources this file, it gives way to the latency report.

@@ -56,8 +56,16 @@ set scan(behind)       [dict create 4 u_tile0]
 # ----------------------------------------------------------------------
 # The spine's rows hold about 65,000 um2 beside the SRAMs and halos, so
 # its 9,700 um2 of logic fill them near 15%, whatever the core average
-# says. The target keeps the logic near its tiles and SRAMs.
-set place(density)     0.55
+# says. The target keeps the logic near its tiles and SRAMs. At 0.55 the
+# distributor's block south of the spine centre filled 44 to 66% of its
+# 10 um bins, and the detailed router took its nets round the block: 7% of
+# the nets over 3 fF came out of extraction with more than 1.5 times the wire RC of
+# the global route's estimate, some 3 to 6 times, 85% of them in that
+# block, so setup read -81.1 ps against -21.0 ps at global route and the
+# ECO round found 828 slew misses, its reroute stopping at 57 violations
+# there (run r32). At 0.45 the block fills 36 to 57% and placed setup reads
+# -0.8 ps against -5.3 ps (the same netlist and floorplan, in scratch).
+set place(density)     0.45
 set place(max_fanout)  24                           ;# see read_flow_sdc
 
 # Hold repair with the kit's delay cells, which take the edge stream
