@@ -12,7 +12,7 @@ Oriel-AGG design review
 The design was reviewed against its requirements before design work, for
 ordinary operation, limits, errors, mode changes and budgets (cases O, R and
 B). Cases L1 to L14 came up in later changes to the architecture, cases C1 to
-C3 in a review of the first routed runs ahead of closure, cases C4 to C17 in
+C3 in a review of the first routed runs ahead of closure, cases C4 to C20 in
 the closure runs, and cases T1 to T6 in a review of the near-square outline
 trial (run r24) against the requirements and this specification, and are kept
 in the same form. Each finding is listed below with its failing case, its
@@ -494,6 +494,36 @@ the checks of the reference and cycle models.
        the grid only through their M6 pins under the M7 straps (specification,
        section 9).
      - cluster floorplan of run r32, with r31's and r32's tile abstracts
+   * - C18
+     - At a placement target of 0.55 the distributor's block south of the
+       spine centre filled 44 to 66% of its 10 um bins, and the detailed
+       router took its nets round the block: 7% of the cluster's nets over
+       3 fF came out of extraction with more than 1.5 times the global
+       route's wire RC, 85% of them in that block. The ECO round's reroute
+       stopped there with 57 violations, 13 of them shorts (run r32).
+     - high
+     - The spine is placed at a target of 0.45, which leaves the block at
+       36 to 57% (specification, section 7.1).
+     - run r33 (the first route and the ECO round's reroute clean by their
+       9th iteration)
+   * - C19
+     - The rows stop at each SRAM's halo, so the rails beside an SRAM reach
+       an M5 strap from one side only. Two large clock buffers at those rail
+       ends read 13.3 mV of VSS drop, 1.90% against the cluster's 1.75%
+       (run r32).
+     - medium
+     - Clock buffers, inverters and gates within 5 um of an SRAM's side are
+       moved that far out before legalization (specification, section 8).
+     - run r33
+   * - C20
+     - A scan input 70 um from the SLVT hold buffer that drives it ended
+       0.07 ps over the 320 ps slew limit; the threshold swaps could not
+       make its driver faster (run r33's first ECO round).
+     - low
+     - After the swaps, the loads of such a net move to RVT, the flavour
+       with the smallest input capacitance, where they keep 25 ps of setup
+       slack (the cluster's ECO stage, flow/agg_cluster/slew_loads.tcl).
+     - run r33
    * - T1
      - The edge stream enters the south edge and the writeback leaves the north
        edge (requirement 7), and the specification holds the edge stream and
@@ -654,5 +684,6 @@ the cluster's equivalence and RTL checks   C11, C12
 the tile of run r28                        C13
 the reset bench runs and run r29           C14
 run r32                                    C15, C17
+run r33                                    C18, C19, C20
 the fabric register step on r31            C16
 ========================================== ==========================================
