@@ -52,6 +52,8 @@ r31    agg_tile     signoff   e24bb3b 6.6        0.0       28.4 / 9.4  0        
 r31    agg_cluster  signoff   e24bb3b -10.1      -18.4     6.0 / -8.9  0        0     10,427.5    66,166
 r32    agg_tile     signoff   0f0c708 5.2        0.0       29.6 / 8.9  0        0     5,105.9     32,345
 r32    agg_cluster  signoff   0d009eb 5.5        0.0       12.3/-11.1  0        57    10,466.1    66,583
+r33    agg_tile     signoff   4583905 5.2        0.0       29.6 / 8.9  0        0     5,105.9     32,345
+r33    agg_cluster  signoff   1f03206 7.3        0.0       13.8 / 3.7  0        0     10,506.1    66,937
 ====== ============ ========= ======= ========== ========= =========== ======== ===== =========== =========
 
 Run r03 is a synthesis-only count of the top's own logic (tiles as black boxes,
@@ -99,6 +101,10 @@ and its figures are sign-off's.
 Run r32 is ``make signoff`` of both levels, the tile with the flow of
 commit 0f0c708 and the cluster with that of commit 0d009eb (two restarts,
 see its record), and its figures are sign-off's.
+Run r33 is ``make signoff`` of both levels, the tile with the flow of
+commit 4583905 (the same tile files as r32's) and the cluster with that of
+commit 1f03206 (restarts at the cluster's synthesis and its ECO round, see
+its record), and its figures are sign-off's.
 
 2. Records
 ==========
@@ -134,4 +140,5 @@ r29      r29-cluster-reset-sram-clock.rst   reset copies and SRAM clocks kept, c
 r30      r30-reference-hold-cells.rst       reference register and SRAM clocks kept, delay cells at the cluster only, ECO on
 r31      r31-clean-signoff.rst              end beat registered, swaps for slew and hold, tile clock leaf and cluster trunk layers open
 r32      r32-clean-signoff.rst              tile signed off, trunk repeaters kept, cluster reroute to be cleared of the trunk's spine repeaters
+r33      r33-clean-signoff.rst              spine at 0.45 and clock cells off the SRAMs' rail ends kept, cluster open on one clock pin's slew
 ======== ================================== ==============================================
