@@ -20,10 +20,10 @@ interface datasheet and are not repeated here.
 
 These notes give what the chip needs to place, supply, clock, reset, test
 and configure the cluster. Figures that are measured on the layout are
-taken from the runs of the last hand-off, tile run r28 and cluster run r29
-(built on r28's views), which the hand-off manifest names. The runs of
-record are now r31 at both levels, which this document does not yet
-follow; their figures are in r31's run record and the IR and timing report.
+taken from run r33 at both levels, the run of record (its run record and
+the IR and timing report give the rest). The hand-off views themselves were
+last built from tile run r28 and cluster run r29, which their manifest
+names; ``make handoff`` has not yet been run on r33.
 
 2. Hand-off views
 =================
@@ -156,10 +156,10 @@ of the run of record are listed below.
 ============================================= ========== ===============
 Figure                                        Value      Run
 ============================================= ========== ===============
-peak-workload power at TT                     146.3 mW   r29
-IR drop at 1.25 times the power, VDD, worst   1.927%     r29 on r28
+peak-workload power at TT                     145.7 mW   r33
+IR drop at 1.25 times the power, VDD, worst   1.972%     r33
 tile instance, all three terms
-IR drop at 1.25 times the power, VSS, worst   1.795%     r29 on r28
+IR drop at 1.25 times the power, VSS, worst   1.814%     r33
 tile instance, all three terms
 ============================================= ========== ===============
 
@@ -186,15 +186,15 @@ Both clocks are timed with 28 ps of setup and 8 ps of hold uncertainty and
 trunk of its own to the eight tile clock pins, balanced so that the spine
 registers and the tiles' registers see the edge together. ``fabric_clk``
 reaches the eight tiles' fabric clock pins over a trunk of the same shape.
-The latencies from the cluster pins are listed below. The cluster's fabric
-register is balanced to the tiles' pass-through registers, and the clock tree
-check measures SS and FF only.
+The latencies from the cluster pins are listed below, as the cluster's
+sign-off measured them at each corner. The cluster's fabric register is
+balanced to the tiles' pass-through registers.
 
 ============================================== ========= ========= ========= =============
 Latency from the cluster pin                   SS        TT        FF        Run
 ============================================== ========= ========= ========= =============
-``core_clk``, mean of the cluster's registers  526.0 ps  not run   335.2 ps  r29
-``fabric_clk``, the cluster's fabric register  372.2 ps  not run   254.6 ps  r29
+``core_clk``, mean of the cluster's registers  570.1 ps  436.4 ps  363.9 ps  r33
+``fabric_clk``, the cluster's fabric register  369.4 ps  294.7 ps  255.0 ps  r33
 ============================================== ========= ========= ========= =============
 
 Each port budget is the time outside the cluster in the functional mode,
@@ -268,10 +268,14 @@ listed below.
 ==================================== ============= ===============
 Chains                               Flops         Run
 ==================================== ============= ===============
-each tile, chains 0 to 4             5,899         r28
-spine, chains 40 to 43               8,510         r29
-all 44 chains                        55,702        r29
+each tile, chains 0 to 4             5,899         r33
+spine, chains 40 to 43               8,510         r33
+all 44 chains                        55,703        r33
 ==================================== ============= ===============
+
+The cluster's fabric reset register lengthens tile 0's fabric chain by one
+flop, to 139 at ``scan_out[4]``, so the 44 chains hold one flop more than
+eight tiles and the spine.
 
 Only the functional and shift modes are timed. A capture cycle runs under
 the functional constraints, with ``scan_en`` at 0.
