@@ -137,7 +137,45 @@ set_propagated_clock [all_clocks]
 # the 60 ps allowed (run r21). A clock net whose loads span more than
 # 45 um gets copies of its driver on the driver's own input net, one per
 # 40 um of span, each driving its nearby loads, so no load changes depth.
-puts "long clock nets: [copy_long_leaves 45.0 40.0] driver copies"
+#
+# Only leaf nets, whose loads are clock pins and no clock buffer, are
+# copied. A copy of an upper level's driver lengthens the net above it:
+# three copies of clkbuf_3_7_0 stood 60 to 120 um from the level-2 buffer
+# that feeds them, whose net then spanned 247 um, and one copy's clock
+# reached tile 7's spill controller 110.6 ps after that buffer at FF, so
+# its registers were clocked about 90 ps after their neighbours. The
+# tile's pop_report paths into them then missed hold by 48.5 ps in flat
+# timing (run r33).
+proc leaf_net {net} {
+    foreach iterm [net_loads $net] {
+        set master [[[lindex $iterm 0] getInst] getMaster]
+        if {[regexp {^(BUF|INV|HB)} [$master getName]]} { return 0 }
+    }
+    return 1
+}
+
+proc copy_long_leaf_nets {max_span part_span} {
+    set copies 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} continue
+        set loads [net_loads $net]
+        if {[llength $loads] < 6} continue
+        set span [load_span $loads]
+        if {$span <= $max_span} continue
+        if {![leaf_net $net]} {
+            puts [format "keep %-60s %2d loads over %5.1f um: an upper level" [$net getName] [llength $loads] $span]
+            continue
+        }
+        set parts [expr {int(ceil($span / $part_span))}]
+        set added [clone_clock_driver $net [expr {int(ceil([llength $loads] / double($parts)))}]]
+        puts [format "copy %-60s %2d loads over %5.1f um: %d copies" [$net getName] [llength $loads] $span $added]
+        incr copies $added
+    }
+    return $copies
+}
+puts "long clock nets: [copy_long_leaf_nets 45.0 40.0] driver copies"
 estimate_parasitics -placement
 
 # The register tree's own top, ahead of any pin added below
@@ -370,6 +408,55 @@ foreach inst [lsort -unique $port_cells] {
 }
 estimate_parasitics -placement
 puts "late port registers: $register_lifts lifted"
+
+# ----------------------------------------------------------------------
+# Remote register clock pins
+# ----------------------------------------------------------------------
+# The tree builder hangs a register on an upper net now and then.
+# batch_done's register stood 130 um from the buffer that drove it, the
+# net's other loads beside that buffer, and its clock pin read 123.0 ps
+# of slew at TT after routing against 49 ps in the placement estimate
+# (run r33); the next register out stood 58 um from its driver and
+# passed. A register clock pin more than remote_reach um from its net's
+# driver gets a buffer half way between them (at the register where half
+# way falls on a macro).
+set remote_reach 80.0                                   ;# um
+
+proc inside_macro {x y} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 1 }
+    }
+    return 0
+}
+
+set remote_buffers 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set net [$clock_pin getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found dx dy
+    lassign [$clock_pin getAvgXY] found x y
+    if {[um [expr {abs($x - $dx) + abs($y - $dy)}]] <= $remote_reach} continue
+    set mx [expr {($x + $dx) / 2}]
+    set my [expr {($y + $dy) / 2}]
+    if {[inside_macro $mx $my]} {
+        set mx $x
+        set my $y
+    }
+    incr remote_buffers
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+        -load_pins [pin_names [list $clock_pin]] -location [list [um $mx] [um $my]] \
+        -buffer_name remote_clock$remote_buffers -net_name remote_clock$remote_buffers
+    puts [format "remote clock pin %-44s %5.1f um from %s: buffer half way" [$inst getName] \
+        [um [expr {abs($x - $dx) + abs($y - $dy)}]] [[$driver getInst] getName]]
+}
+estimate_parasitics -placement
+puts "remote register clock pins: $remote_buffers buffered"
 
 # ----------------------------------------------------------------------
 # Tile clock trunks
