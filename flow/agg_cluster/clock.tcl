@@ -145,11 +145,15 @@ set_propagated_clock [all_clocks]
 # reached tile 7's spill controller 110.6 ps after that buffer at FF, so
 # its registers were clocked about 90 ps after their neighbours. The
 # tile's pop_report paths into them then missed hold by 48.5 ps in flat
-# timing (run r33).
+# timing (run r33). The builder's dummy loads, whose outputs stay open,
+# count as clock pins.
 proc leaf_net {net} {
-    foreach iterm [net_loads $net] {
-        set master [[[lindex $iterm 0] getInst] getMaster]
-        if {[regexp {^(BUF|INV|HB)} [$master getName]]} { return 0 }
+    foreach item [net_loads $net] {
+        set inst [[lindex $item 0] getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} { return 0 }
+        }
     }
     return 1
 }
