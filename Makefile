@@ -40,6 +40,7 @@ SDC      := $(wildcard constraints/$(LEVEL).*.sdc)
 # ----------------------------------------------------------------------
 .PHONY: synth floorplan place cts groute route finish eco abstract check_floorplan clean FORCE
 .PHONY: test checks scan_shift reset_x flat_timing clock_trees floorplan_figures layout_figures ir_map tile_m6_drop ir_total cell_account pictures signoff
+.PHONY: pass_through_buffers
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -178,7 +179,8 @@ test:
 	bash tests/run.sh
 
 # Each reads the newest stage database of both levels.
-checks: scan_shift reset_x flat_timing clock_trees floorplan_figures layout_figures ir_map tile_m6_drop ir_total cell_account
+checks: scan_shift reset_x flat_timing clock_trees floorplan_figures layout_figures ir_map tile_m6_drop ir_total cell_account \
+        pass_through_buffers
 
 scan_shift:
 	python3 checks/scan_shift.py agg_tile
@@ -206,6 +208,9 @@ layout_figures:
 cell_account:
 	LEVEL=agg_tile openroad -no_init -no_splash -exit checks/cell_account.tcl
 	LEVEL=agg_cluster openroad -no_init -no_splash -exit checks/cell_account.tcl
+
+pass_through_buffers:
+	python3 checks/pass_through_buffers.py
 
 # These read sign-off's IR results, so they follow signoff run at both levels.
 ir_map:
@@ -326,7 +331,7 @@ handoff:
 	$(MAKE) -j $(HANDOFF_JOBS) handoff_files
 	env TILE_VIEWS=$(TILE_VIEWS) python3 flow/lib/handoff_manifest.py $(HANDOFF) $(HANDOFF_WORK)
 
-# Liberty of each corner, the LEF with the SS one
+# The cluster's Liberty of each corner, the LEF with the SS one
 define handoff_view
 $(HANDOFF)/lib/$(1)_$(2).lib:
 	@mkdir -p $(HANDOFF_WORK)/logs
@@ -344,8 +349,6 @@ endef
 
 # SDC of each mode, netlists, SPEF and the LEF and GDS read-backs
 define handoff_level
-$(HANDOFF)/lef/$(1).lef: $(HANDOFF)/lib/$(1)_SS.lib ;
-
 $(HANDOFF)/sdc/$(1).%.sdc:
 	@mkdir -p $(HANDOFF_WORK)/logs
 	@echo "handoff: $(1) constraints, $$*"
@@ -377,8 +380,32 @@ $(HANDOFF_WORK)/read_back/$(1).gds.log: $(HANDOFF)/gds/$(1).gds
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
-$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
-    $(eval $(call handoff_view,$(level),$(corner)))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,agg_cluster,$(corner))))
+$(HANDOFF)/lef/agg_cluster.lef: $(HANDOFF)/lib/agg_cluster_SS.lib ;
+
+# The tile's views are those that the cluster was built and signed off
+# on, as the flow wrote them. Written again here, in a session that
+# reads the parasitics once more after the SDC, their clock-to-output
+# arcs came out 5 to 11 ps shorter (run r33), and the cluster's sign-off
+# would no longer match them.
+TILE_VIEW_DIR := $(if $(TILE_VIEWS),$(TILE_VIEWS),$(HANDOFF_FROM_agg_tile))
+
+$(HANDOFF)/lib/agg_tile_%.lib:
+	@mkdir -p $(@D)
+	cp $(TILE_VIEW_DIR)/agg_tile_$*.lib $@
+
+$(HANDOFF)/lef/agg_tile.lef:
+	@mkdir -p $(@D)
+	cp $(TILE_VIEW_DIR)/agg_tile.lef $@
+
+define tile_read_back
+$(HANDOFF_WORK)/read_back/agg_tile_$(1).lib.log: $(HANDOFF)/lib/agg_tile_$(1).lib
+	@mkdir -p $$(@D)
+	python3 checks/read_back_liberty.py $$< agg_tile $(1) $(SIGNOFF_agg_tile) $(HANDOFF_FROM_agg_tile)/6_finish.odb > $$@.new \
+	    || { cat $$@.new; exit 1; }
+	@mv $$@.new $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call tile_read_back,$(corner))))
 
 $(HANDOFF)/gds/agg_tile.gds:
 	@mkdir -p $(@D)

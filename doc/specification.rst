@@ -724,10 +724,13 @@ fails above 224 um.
 ``core_clk`` enters the spine's south edge. The tree builder builds the
 register tree from that pin, the gated branches included. A clock gate with
 more than 32 flops is copied, each copy driving a group of nearby flops, so
-that a gate's clock pin is not much earlier than its flops. A clock net whose
+that a gate's clock pin is not much earlier than its flops. A leaf net whose
 loads span more than 45 um gets copies of its driver on the same input net,
 one per 40 um of span, so that no leaf follows a column of flops along a tile
-edge. Each clock gate is then moved as a whole by the mean arrival of its
+edge. Nets above the leaves keep the tree builder's buffers, because copies of
+an upper buffer lengthen the net that feeds them. In run r33 that net spanned
+247 um, and tile 7's spill controller was clocked about 90 ps after its
+neighbours at FF. Each clock gate is then moved as a whole by the mean arrival of its
 flops against the median of all flops at SS. A gate more than 15 ps late takes
 its clock from higher up its branch, and a gate more than 15 ps early gets
 delay buffers ahead of its clock pin, so that its enable check is not made
@@ -735,7 +738,10 @@ against an early clock. A register on a port path more than 35 ps after the mean
 at SS takes its clock from higher up its branch in the same way, so that
 the port budgets, which count from the mean, hold for it. Both moves pass
 only buffers, never a clock gate. Free leaf nets whose flops arrive more than 15 ps
-before the median get delay buffers ahead of their driver. The SRAM clock pins
+before the median get delay buffers ahead of their driver. A register whose
+clock pin lies more than 80 um from its driver gets a buffer halfway between
+them. In run r33, ``batch_done``'s register hung 130 um from an upper-level
+buffer and read 123.0 ps of clock pin slew at TT. The SRAM clock pins
 are left off the tree while it is built. Each then hangs on its own row's net
 of the tile trunk described below, behind as many delay buffers as bring it
 up to its tile's registers while leaving it at least 20 ps ahead of them at SS

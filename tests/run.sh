@@ -41,7 +41,8 @@ mkdir -p build/ci
 # ----------------------------------------------------------------------
 check model python3 -m pytest -q model
 check documents python3 tests/check_rst.py doc/*.rst
-check checks python3 -m pytest -q tests/test_ir_checks.py tests/test_signoff_report.py tests/test_spef_stitch.py
+check checks python3 -m pytest -q tests/test_ir_checks.py tests/test_signoff_report.py tests/test_spef_stitch.py \
+    tests/test_pass_through_buffers.py
 
 # ----------------------------------------------------------------------
 # Bench, mutants and coverage on the RTL, both levels

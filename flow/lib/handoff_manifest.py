@@ -75,16 +75,23 @@ MADE = {
     "gds/agg_tile.gds":    ("agg_tile", "copy", f"{FROM['agg_tile']}/6_final.gds"),
     "gds/agg_cluster.gds": ("agg_cluster", "view", f"flow/lib/handoff_gds.py on {FROM['agg_cluster']}/6_final.gds"),
 }
+TILE_VIEWS = os.environ.get("TILE_VIEWS") or FROM["agg_tile"]
 for level in LEVELS:
     MADE[f"netlist/{level}.v"] = (level, "copy", f"{FROM[level]}/6_final.v")
     MADE[f"netlist/{level}_pg.v"] = (level, "copy", f"{FROM[level]}/6_final_pg.v")
-    MADE[f"lef/{level}.lef"] = (level, "view", "flow/lib/handoff_views.tcl, write_abstract_lef")
     for corner in ("SS", "TT", "FF"):
-        MADE[f"lib/{level}_{corner}.lib"] = (level, "view",
-                                            f"flow/lib/handoff_views.tcl, {corner} alone, no drivers")
         MADE[f"spef/{level}_{corner}.spef"] = (level, "copy", f"{FROM[level]}/6_final.spef")
     for mode in ("func", "shift"):
         MADE[f"sdc/{level}.{mode}.sdc"] = (level, "view", f"flow/lib/handoff_sdc.tcl, {mode}, at SS")
+
+# The tile's views are the flow's, which the cluster read
+MADE["lef/agg_tile.lef"] = ("agg_tile", "copy", f"{TILE_VIEWS}/agg_tile.lef, flow/lib/abstract.tcl")
+MADE["lef/agg_cluster.lef"] = ("agg_cluster", "view", "flow/lib/handoff_views.tcl, write_abstract_lef")
+for corner in ("SS", "TT", "FF"):
+    MADE[f"lib/agg_tile_{corner}.lib"] = ("agg_tile", "copy",
+                                         f"{TILE_VIEWS}/agg_tile_{corner}.lib, flow/lib/abstract.tcl, {corner} alone")
+    MADE[f"lib/agg_cluster_{corner}.lib"] = ("agg_cluster", "view",
+                                            f"flow/lib/handoff_views.tcl, {corner} alone, no drivers")
 ACTIVITY = ["activity/agg_cluster_peak.saif", "activity/agg_cluster_peak.txt"]
 
 found = sorted(str(path.relative_to(handoff)) for path in handoff.rglob("*") if path.is_file())
@@ -179,7 +186,8 @@ for row in rows:
 
 lines += ["",
           "Views are in ps and fF. The Liberty views were written one corner a session from the "
-          "functional SDC without its set_driving_cell commands. The SDC files are the project's "
+          "functional SDC without its set_driving_cell commands, the tile's by the flow's abstract "
+          "stage, whose views the cluster was built and signed off on. The SDC files are the project's "
           "constraints as OpenSTA holds them on the final database at SS, port budgets tied to the "
           "register that at_mean_arrival picks. ASAP7 has one extraction model, so the SPEF files of "
           "a level are the same extraction under each corner's name.",
