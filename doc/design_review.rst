@@ -12,7 +12,7 @@ Oriel-AGG design review
 The design was reviewed against its requirements before design work, for
 ordinary operation, limits, errors, mode changes and budgets (cases O, R and
 B). Cases L1 to L14 came up in later changes to the architecture, cases C1 to
-C3 in a review of the first routed runs ahead of closure, cases C4 to C20 in
+C3 in a review of the first routed runs ahead of closure, cases C4 to C22 in
 the closure runs, and cases T1 to T6 in a review of the near-square outline
 trial (run r24) against the requirements and this specification, and are kept
 in the same form. Each finding is listed below with its failing case, its
@@ -524,6 +524,31 @@ the checks of the reference and cycle models.
        with the smallest input capacitance, where they keep 25 ps of setup
        slack (the cluster's ECO stage, flow/agg_cluster/slew_loads.tcl).
      - run r33
+   * - C21
+     - Copies of upper-level clock buffers, made for long nets, hung on the
+       level-2 net above them and stretched it to 247 um. One copy clocked
+       tile 7's spill controller 110.6 ps after the level-2 buffer at FF,
+       about 90 ps after its neighbours, and flat timing missed hold by
+       48.5 ps from tile 7's ``pop_report`` registers into it. The
+       ``batch_done`` register hung 130 um from its clock driver and read
+       123.0 ps of clock pin slew at TT (run r33).
+     - high
+     - Driver copies are made on leaf nets only, and a register clock pin
+       more than 80 um from its driver gets a buffer halfway (specification,
+       section 8).
+     - run r34
+   * - C22
+     - The 544 pass-through ports run straight to the tile pins, and no row
+       lies between those pins and the die edge for a buffer. Sign-off's
+       port buffer item judges the cluster with the tiles as abstracts and
+       fails each of them, although each tile pin meets exactly one buffer
+       inside the tile.
+     - low
+     - None in the layout. The item stays open under a pending row, and
+       checks/pass_through_buffers.py shows on both levels' DEFs that each
+       such port meets one tile pin over at most 1.49 um of wire and that
+       pin one buffer.
+     - the pass-through buffer check (r33, r34)
    * - T1
      - The edge stream enters the south edge and the writeback leaves the north
        edge (requirement 7), and the specification holds the edge stream and
@@ -685,5 +710,7 @@ the tile of run r28                        C13
 the reset bench runs and run r29           C14
 run r32                                    C15, C17
 run r33                                    C18, C19, C20
+run r34                                    C21
+the pass-through buffer check              C22
 the fabric register step on r31            C16
 ========================================== ==========================================
