@@ -139,8 +139,11 @@ puts [format "fabric register after the ECO: %d delay cells, %s" [llength [chain
 # onto one such net, about 80 um from its driver, read 73 to 82 ps of
 # clock pin slew at TT against 60 ps (run r34). A register clock pin over
 # clock_pin_limit at SS gets a buffer at the centre of the slow pins of its
-# net, fed from the net's own driver input, so that the buffer takes the
-# place of the level that it skips and the registers keep their arrival.
+# net, on the same net, which the registers then reach about 15 ps later.
+# Fed from the level above instead, to keep their arrival, the buffer hung
+# about 80 um of new wire on a BUFx2 delay cell of the leaf balancing
+# ahead of the whole branch, and the round's first global route read
+# -163.9 ps of hold at SS.
 set clock_pin_limit 60.0                                ;# ps at SS
 set clock_pin_cell  BUFx4_ASAP7_75t_L
 
@@ -177,12 +180,7 @@ proc pin_groups {iterms reach} {
 
 set clock_pin_buffers 0
 dict for {name iterms} $slow_pins {
-    set net    [$block findNet $name]
-    set driver [[$net getFirstOutput] getInst]
-    set source $net
-    if {[string match BUF* [[$driver getMaster] getName]]} {
-        set source [[$driver findITerm A] getNet]
-    }
+    set source [$block findNet $name]
     foreach group [pin_groups $iterms $group_reach] {
         set sum_x 0
         set sum_y 0
@@ -203,7 +201,7 @@ dict for {name iterms} $slow_pins {
         }
         $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
         $buffer setPlacementStatus PLACED
-        puts [format "slow clock pins on %s: %d registers, buffer fed from %s" $name [llength $group] [$source getName]]
+        puts [format "slow clock pins on %s: %d registers behind one buffer" $name [llength $group]]
     }
 }
 puts "slow clock pins: $clock_pin_buffers buffers"
