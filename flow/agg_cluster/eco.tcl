@@ -191,13 +191,13 @@ dict for {name iterms} $slow_pins {
         }
         incr clock_pin_buffers
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_pin_cell] clock_pin_buffer$clock_pin_buffers]
-        set output [odb::dbNet_create $block clock_pin_net$clock_pin_buffers]
-        $output setSigType CLOCK
+        set clock_net [odb::dbNet_create $block clock_pin_net$clock_pin_buffers]
+        $clock_net setSigType CLOCK
         [$buffer findITerm A] connect $source
-        [$buffer findITerm Y] connect $output
+        [$buffer findITerm Y] connect $clock_net
         foreach iterm $group {
             $iterm disconnect
-            $iterm connect $output
+            $iterm connect $clock_net
         }
         $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
         $buffer setPlacementStatus PLACED
