@@ -122,8 +122,7 @@ $(BUILD)/5_route.odb: $(STAMPS)/route.hash
 	$(call run,5_route,$(OPENROAD) flow/stages/route.tcl)
 
 $(STAMPS)/eco.hash: flow/stages/eco.tcl flow/stages/extract.tcl flow/stages/vt_swap.tcl flow/lib/vt_swap.tcl \
-		$(wildcard flow/$(LEVEL)/eco.tcl flow/$(LEVEL)/route.tcl flow/$(LEVEL)/slew_loads.tcl flow/$(LEVEL)/hold_flops.tcl) \
-		$(SETUP) $(SDC) \
+		$(wildcard flow/$(LEVEL)/eco.tcl flow/$(LEVEL)/route.tcl flow/$(LEVEL)/slew_loads.tcl) $(SETUP) $(SDC) \
 		$(VIEWS) $(CLOCK) $(BUILD)/5_route.odb FORCE
 	$(stamp)
 $(BUILD)/5_eco.odb: $(STAMPS)/eco.hash
@@ -138,7 +137,6 @@ else ifeq ($(ECO),1)
 	$(call run,5_extract,env EXTRACT_FROM=5_eco_1 $(OPENROAD) flow/stages/extract.tcl)
 	$(call run,5_vt_swap,env SWAP_FROM=5_eco_1 $(OPENROAD) flow/stages/vt_swap.tcl)
 	$(if $(wildcard flow/$(LEVEL)/slew_loads.tcl),$(call run,5_slew_loads,env SWAP_FROM=5_eco_1 $(OPENROAD) flow/$(LEVEL)/slew_loads.tcl))
-	$(if $(wildcard flow/$(LEVEL)/hold_flops.tcl),$(call run,5_hold_flops,env SWAP_FROM=5_eco_1 $(OPENROAD) flow/$(LEVEL)/hold_flops.tcl))
 else
 	$(call run,5_extract,env EXTRACT_FROM=5_route $(OPENROAD) flow/stages/extract.tcl)
 	$(call run,5_vt_swap,env SWAP_FROM=5_route $(OPENROAD) flow/stages/vt_swap.tcl)

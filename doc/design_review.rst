@@ -12,7 +12,7 @@ Oriel-AGG design review
 The design was reviewed against its requirements before design work, for
 ordinary operation, limits, errors, mode changes and budgets (cases O, R and
 B). Cases L1 to L14 came up in later changes to the architecture, cases C1 to
-C3 in a review of the first routed runs ahead of closure, cases C4 to C22 in
+C3 in a review of the first routed runs ahead of closure, cases C4 to C24 in
 the closure runs, and cases T1 to T6 in a review of the near-square outline
 trial (run r24) against the requirements and this specification, and are kept
 in the same form. Each finding is listed below with its failing case, its
@@ -549,6 +549,26 @@ the checks of the reference and cycle models.
        such port meets one tile pin over at most 1.49 um of wire and that
        pin one buffer.
      - the pass-through buffer check (r33, r34)
+   * - C23
+     - With upper levels left uncopied, the late port register rule lifted
+       five registers onto an upper net whose routed wire reached them
+       about 80 um from its driver, and they read 73.1 to 82.4 ps of clock
+       pin slew at TT (run r34).
+     - medium
+     - None yet. A buffer at the five registers on their own net, put in
+       by the ECO round (run r35), took the worst pin to 45.3 ps, but it
+       put them 51.2 ps after the mean arrival at SS against 47.15 ps, and
+       it was taken out of the flow. The next fix feeds such a buffer from
+       the level above through a strong driver.
+     - run r35
+   * - C24
+     - With that buffer in place, a scan hop from one register's QN
+       straight into the next one's SI read -0.09 ps of hold at FF after
+       the threshold swaps, with no data cell to slow (run r35).
+     - low
+     - The capturing register moved to its slower twin (+2.07 ps) in run
+       r35. The step left the flow with the buffer of case C23.
+     - run r35
    * - T1
      - The edge stream enters the south edge and the writeback leaves the north
        edge (requirement 7), and the specification holds the edge stream and
@@ -710,7 +730,8 @@ the tile of run r28                        C13
 the reset bench runs and run r29           C14
 run r32                                    C15, C17
 run r33                                    C18, C19, C20
-run r34                                    C21
+run r34                                    C21, C23
+run r35                                    C23, C24
 the pass-through buffer check              C22
 the fabric register step on r31            C16
 ========================================== ==========================================

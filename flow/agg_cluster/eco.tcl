@@ -1,5 +1,5 @@
 # ======================================================================
-# eco.tcl             Cluster ECO edits: fabric register, slow clock pins
+# eco.tcl             Fabric reset register against the routed tiles
 # ======================================================================
 # The fabric port budgets count from the fabric reset register, which the
 # clock tree stage sets level with the tiles' fabric registers on
@@ -130,78 +130,3 @@ for {set step 0} {$step < 12} {incr step} {
 }
 puts [format "fabric register after the ECO: %d delay cells, %s" [llength [chain_cells]] \
     [join [lmap {corner value} $errors {format "%+.1f ps at %s" $value $corner}] ", "]]
-
-# ----------------------------------------------------------------------
-# Slow register clock pins
-# ----------------------------------------------------------------------
-# The clock tree stage lifts a late port register onto an upper net of
-# its branch, and the routed wire to it can be long. Five registers lifted
-# onto one such net, about 80 um from its driver, read 73 to 82 ps of
-# clock pin slew at TT against 60 ps (run r34). A register clock pin over
-# clock_pin_limit at SS gets a buffer at the centre of the slow pins of its
-# net, on the same net, which the registers then reach about 15 ps later.
-# Fed from the level above instead, to keep their arrival, the buffer hung
-# about 80 um of new wire on a BUFx2 delay cell of the leaf balancing
-# ahead of the whole branch, and the round's first global route read
-# -163.9 ps of hold at SS.
-set clock_pin_limit 60.0                                ;# ps at SS
-set clock_pin_cell  BUFx4_ASAP7_75t_L
-
-set slow_pins [dict create]
-foreach pin [all_registers -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "" || $iterm eq "NULL"} continue
-    if {[[[$iterm getInst] getMaster] isBlock]} continue
-    if {[get_property $pin slew_max] <= $clock_pin_limit} continue
-    dict lappend slow_pins [[$iterm getNet] getName] $iterm
-}
-
-# Slow pins of a net within group_reach um of a group's first pin share
-# its buffer
-set group_reach 30.0                                    ;# um
-proc pin_groups {iterms reach} {
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set groups {}
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found x y
-        set placed 0
-        for {set index 0} {$index < [llength $groups]} {incr index} {
-            lassign [lindex $groups $index] first_x first_y members
-            if {abs($x - $first_x) + abs($y - $first_y) <= $reach * $dbu} {
-                lset groups $index [list $first_x $first_y [concat $members [list $iterm]]]
-                set placed 1
-                break
-            }
-        }
-        if {!$placed} { lappend groups [list $x $y [list $iterm]] }
-    }
-    return [lmap group $groups {lindex $group 2}]
-}
-
-set clock_pin_buffers 0
-dict for {name iterms} $slow_pins {
-    set source [$block findNet $name]
-    foreach group [pin_groups $iterms $group_reach] {
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $group {
-            lassign [$iterm getAvgXY] found x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        incr clock_pin_buffers
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_pin_cell] clock_pin_buffer$clock_pin_buffers]
-        set clock_net [odb::dbNet_create $block clock_pin_net$clock_pin_buffers]
-        $clock_net setSigType CLOCK
-        [$buffer findITerm A] connect $source
-        [$buffer findITerm Y] connect $clock_net
-        foreach iterm $group {
-            $iterm disconnect
-            $iterm connect $clock_net
-        }
-        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-        $buffer setPlacementStatus PLACED
-        puts [format "slow clock pins on %s: %d registers behind one buffer" $name [llength $group]]
-    }
-}
-puts "slow clock pins: $clock_pin_buffers buffers"
