@@ -54,6 +54,8 @@ r32    agg_tile     signoff   0f0c708 5.2        0.0       29.6 / 8.9  0        
 r32    agg_cluster  signoff   0d009eb 5.5        0.0       12.3/-11.1  0        57    10,466.1    66,583
 r33    agg_tile     signoff   4583905 5.2        0.0       29.6 / 8.9  0        0     5,105.9     32,345
 r33    agg_cluster  signoff   1f03206 7.3        0.0       13.8 / 3.7  0        0     10,506.1    66,937
+r34    agg_tile     signoff   2e13194 5.2        0.0       29.6 / 8.9  0        0     5,105.9     32,345
+r34    agg_cluster  signoff   2e13194 5.1        0.0       9.8 / 0.2   0        0     10,499.5    66,876
 ====== ============ ========= ======= ========== ========= =========== ======== ===== =========== =========
 
 Run r03 is a synthesis-only count of the top's own logic (tiles as black boxes,
@@ -105,6 +107,9 @@ Run r33 is ``make signoff`` of both levels, the tile with the flow of
 commit 4583905 (the same tile files as r32's) and the cluster with that of
 commit 1f03206 (restarts at the cluster's synthesis and its ECO round, see
 its record), and its figures are sign-off's.
+Run r34 is ``make signoff``'s recipe on both levels with the flow of commit
+2e13194, resumed at the cluster's clock tree stage on r33's build (the same
+tile files as r33's), and its figures are sign-off's.
 
 2. Records
 ==========
@@ -141,4 +146,5 @@ r30      r30-reference-hold-cells.rst       reference register and SRAM clocks k
 r31      r31-clean-signoff.rst              end beat registered, swaps for slew and hold, tile clock leaf and cluster trunk layers open
 r32      r32-clean-signoff.rst              tile signed off, trunk repeaters kept, cluster reroute to be cleared of the trunk's spine repeaters
 r33      r33-clean-signoff.rst              spine at 0.45 and clock cells off the SRAMs' rail ends kept, cluster open on one clock pin's slew
+r34, r35 r34-clean-signoff.rst              clock copies on leaf nets only and remote pins buffered kept, ECO clock pin buffer taken out
 ======== ================================== ==============================================
