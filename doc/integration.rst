@@ -20,10 +20,10 @@ interface datasheet and are not repeated here.
 
 These notes give what the chip needs to place, supply, clock, reset, test
 and configure the cluster. Figures that are measured on the layout are
-taken from run r33 at both levels, the run of record (its run record and
-the IR and timing report give the rest). The hand-off views themselves were
-last built from tile run r28 and cluster run r29, which their manifest
-names; ``make handoff`` has not yet been run on r33.
+taken from run r34 at both levels, the run of record (its run record and
+the IR and timing report give the rest). The hand-off views were built from
+r34 by ``make handoff RUN_agg_tile=r34 RUN_agg_cluster=r34``, and the
+manifest names that run.
 
 2. Hand-off views
 =================
@@ -42,7 +42,9 @@ File                        Content
 ``lef/LEVEL.lef``           abstract of each level, obstructions following
                             its shapes
 ``lib/LEVEL_CORNER.lib``    timing view at SS, TT and FF, each written with
-                            only its own corner loaded
+                            only its own corner loaded (the tile's are the
+                            views that the cluster was built and signed
+                            off on)
 ``netlist/LEVEL.v``         final netlist, and ``LEVEL_pg.v`` with supplies
 ``spef/LEVEL_CORNER.spef``  parasitics of each level at each corner
 ``sdc/LEVEL.MODE.sdc``      constraints of the ``func`` and ``shift`` modes
@@ -55,6 +57,12 @@ extraction model, so the three SPEF files of a level hold the same
 extraction. The SDC files are the project's constraints as OpenSTA holds
 them on the final database at SS, with every port budget tied to a named
 register clock pin, so they need none of the project's Tcl.
+
+The views carry one clock-to-output arc a pin, the latest. A tile output
+with paths of different lengths therefore reads later than its earliest
+path, by about 77 ps at ``rfq_pop[1]`` at FF, so hold at the level above is
+optimistic on such outputs. Flat timing across both levels (the project's
+flat timing check) is the reference for hold at the tile pins.
 
 ``make activity`` runs the testbench's peak workload on the final netlists of
 both levels with ``core_clk`` at 943 ps and ``fabric_clk`` at 833 ps, and
@@ -156,10 +164,10 @@ of the run of record are listed below.
 ============================================= ========== ===============
 Figure                                        Value      Run
 ============================================= ========== ===============
-peak-workload power at TT                     145.7 mW   r33
-IR drop at 1.25 times the power, VDD, worst   1.972%     r33
+peak-workload power at TT                     145.5 mW   r34
+IR drop at 1.25 times the power, VDD, worst   1.972%     r34
 tile instance, all three terms
-IR drop at 1.25 times the power, VSS, worst   1.814%     r33
+IR drop at 1.25 times the power, VSS, worst   1.814%     r34
 tile instance, all three terms
 ============================================= ========== ===============
 
@@ -193,8 +201,8 @@ balanced to the tiles' pass-through registers.
 ============================================== ========= ========= ========= =============
 Latency from the cluster pin                   SS        TT        FF        Run
 ============================================== ========= ========= ========= =============
-``core_clk``, mean of the cluster's registers  570.1 ps  436.4 ps  363.9 ps  r33
-``fabric_clk``, the cluster's fabric register  369.4 ps  294.7 ps  255.0 ps  r33
+``core_clk``, mean of the cluster's registers  572.6 ps  437.0 ps  363.6 ps  r34
+``fabric_clk``, the cluster's fabric register  369.6 ps  294.9 ps  255.1 ps  r34
 ============================================== ========= ========= ========= =============
 
 Each port budget is the time outside the cluster in the functional mode,
@@ -268,9 +276,9 @@ listed below.
 ==================================== ============= ===============
 Chains                               Flops         Run
 ==================================== ============= ===============
-each tile, chains 0 to 4             5,899         r33
-spine, chains 40 to 43               8,510         r33
-all 44 chains                        55,703        r33
+each tile, chains 0 to 4             5,899         r34
+spine, chains 40 to 43               8,510         r34
+all 44 chains                        55,703        r34
 ==================================== ============= ===============
 
 The cluster's fabric reset register lengthens tile 0's fabric chain by one
