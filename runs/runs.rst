@@ -56,6 +56,7 @@ r33    agg_tile     signoff   4583905 5.2        0.0       29.6 / 8.9  0        
 r33    agg_cluster  signoff   1f03206 7.3        0.0       13.8 / 3.7  0        0     10,506.1    66,937
 r34    agg_tile     signoff   2e13194 5.2        0.0       29.6 / 8.9  0        0     5,105.9     32,345
 r34    agg_cluster  signoff   2e13194 5.1        0.0       9.8 / 0.2   0        0     10,499.5    66,876
+r35    agg_cluster  signoff   8e7d2ec 5.8        0.0       8.7 / 2.1   0        0     10,499.9    66,879
 ====== ============ ========= ======= ========== ========= =========== ======== ===== =========== =========
 
 Run r03 is a synthesis-only count of the top's own logic (tiles as black boxes,
@@ -110,6 +111,9 @@ its record), and its figures are sign-off's.
 Run r34 is ``make signoff``'s recipe on both levels with the flow of commit
 2e13194, resumed at the cluster's clock tree stage on r33's build (the same
 tile files as r33's), and its figures are sign-off's.
+Run r35 is a trial of two ECO steps on r34's routed cluster (commits bcb4419
+and 8e7d2ec, taken out again in ee32f00); its figures are sign-off's, which
+failed on port skew.
 
 2. Records
 ==========
