@@ -64,7 +64,7 @@ account, the pass-through buffer check, the tile M6 drop and the IR check at
 and 1.2 ps at SS from tile 1's `pop_report` registers into its spill
 controller, which the cluster's sign-off passes on the tile's view. The
 view carries one clock-to-output arc a pin, the latest, about 77 ps after
-the earliest flat path at `rfq_pop[1]`. Setup misses by 10.0 ps at SS from
+the earliest flat path at `rfq_pop[1]` at FF (measured on r33). Setup misses by 10.0 ps at SS from
 the cluster's core reset register into tile 7. r33's -48.5 ps into tile 7's
 spill controller, whose clock an upper-level copy delayed by about 90 ps, is
 gone. `make activity` and `make handoff` ran on r34 (section 2 of
