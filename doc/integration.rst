@@ -60,7 +60,7 @@ register clock pin, so they need none of the project's Tcl.
 
 The views carry one clock-to-output arc a pin, the latest. A tile output
 with paths of different lengths therefore reads later than its earliest
-path, by about 77 ps at ``rfq_pop[1]`` at FF, so hold at the level above is
+path, by about 77 ps at ``rfq_pop[1]`` at FF (run r33), so hold at the level above is
 optimistic on such outputs. Flat timing across both levels (the project's
 flat timing check) is the reference for hold at the tile pins.
 
