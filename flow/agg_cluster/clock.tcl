@@ -267,8 +267,9 @@ proc pin_arrival {iterm} {
 
 # Moves a late clock pin up its branch, to the level whose arrival is
 # nearest the lateness without passing it by more than 5 ps. Only buffers
-# are passed: above a clock gate the pin would lose its gating.
-proc lift_clock_pin {clock_pin offset} {
+# are passed: above a clock gate the pin would lose its gating. Nets named
+# in taken are passed but not chosen.
+proc lift_clock_pin {clock_pin offset {taken {}}} {
     set start [pin_arrival $clock_pin]
     set best ""
     set net [$clock_pin getNet]
@@ -281,7 +282,7 @@ proc lift_clock_pin {clock_pin offset} {
         set gain [expr {$start - [pin_arrival $input]}]
         if {$gain > $offset + 5.0} break
         set net [$input getNet]
-        set best [list $net $gain]
+        if {![dict exists $taken [$net getName]]} { set best [list $net $gain] }
     }
     if {$best eq ""} { return "" }
     lassign $best net gain
@@ -344,25 +345,101 @@ puts "gated branches: [dict size $gated] gates, $gate_lifts lifted, $gate_delays
 # ----------------------------------------------------------------------
 # Early leaves
 # ----------------------------------------------------------------------
+# Registers that the tree builder hangs on an upper net are grouped with
+# that net as if it were a leaf. Delay buffers put ahead of its driver
+# then delayed every leaf below it: two of them stood ahead of the
+# level-3 buffer clkbuf_3_2_0, which hung six registers beside eleven
+# leaf buffers, and its leaves arrived 68 to 87 ps after the median at SS
+# (run r34's clock tree stage). On a net that drives clock buffers, the
+# delay buffers therefore go ahead of its early registers alone.
+proc register_clock_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] ne "CLK"} continue
+        if {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} { lappend pins $iterm }
+    }
+    return $pins
+}
+
 set leaf_step 18.0
 set leaf_delays 0
+set upper_delays 0
 for {set pass 1} {$pass <= 2} {incr pass} {
     lassign [leaf_arrivals $slow] median leaves
     dict for {name times} $leaves {
         set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
         if {$mean >= $median - 15.0} continue
         set steps [expr {min(6, int(round(($median - $mean) / $leaf_step)))}]
-        set input [leaf_driver_input [$block findNet $name]]
-        if {$input eq ""} continue
+        set net [$block findNet $name]
+        if {[leaf_net $net]} {
+            set input [leaf_driver_input $net]
+            if {$input eq ""} continue
+            set targets [list $input]
+        } else {
+            set targets [register_clock_pins $net]
+            if {![llength $targets]} continue
+            incr upper_delays
+        }
         for {set step 0} {$step < $steps} {incr step} {
             incr leaf_delays
-            insert_buffer -net [[$input getNet] getName] -buffer_cell BUFx2_ASAP7_75t_L \
-                -load_pins [pin_names [list $input]] \
+            insert_buffer -net [[[lindex $targets 0] getNet] getName] -buffer_cell BUFx2_ASAP7_75t_L \
+                -load_pins [pin_names $targets] \
                 -buffer_name leaf_delay$leaf_delays -net_name leaf_delay$leaf_delays
         }
     }
     estimate_parasitics -placement
-    puts [format "leaf balancing pass %d: median %.1f ps, %d delay buffers so far" $pass $median $leaf_delays]
+    puts [format "leaf balancing pass %d: median %.1f ps, %d delay buffers so far, %d upper nets' registers delayed alone" \
+        $pass $median $leaf_delays $upper_delays]
+}
+
+# ----------------------------------------------------------------------
+# Late leaves
+# ----------------------------------------------------------------------
+# The passes above pad early leaves only. Spill controller 1's leaves
+# still arrived 46 to 50 ps after the median at SS and spill controller
+# 4's about 58 ps (run r34's clock tree stage, where the leaves below
+# clkbuf_3_2_0, 68 to 87 ps late, had the delay buffers of the passes
+# above ahead of them). Spill controller 1's late leaves and tile 1's
+# early pop_report registers made flat timing's hold miss of -39.5 ps at
+# FF. A leaf whose registers arrive more than late_window ps after the
+# median on average takes its driver's clock from higher up the branch,
+# as a late gate does, and a leaf whose driver hangs directly below a
+# clock gate moves its gate. The leaf's own driver still drives its
+# registers, so their clock pins keep its slew. Two passes, since a
+# moved leaf loads the net it joins.
+set late_window 20.0
+set leaf_lifts 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+    lassign [leaf_arrivals $slow] median leaves
+    set moved_gates {}
+    set joined {}
+    dict for {name times} $leaves {
+        set offset [expr {[tcl::mathop::+ {*}$times] / double([llength $times]) - $median}]
+        if {$offset <= $late_window} continue
+        set net [$block findNet $name]
+        if {![leaf_net $net]} continue
+        set input [leaf_driver_input $net]
+        if {$input eq ""} continue
+        # One move onto a net a pass: the gain is measured before the
+        # move, and each leaf that joins a net slows that net's loads.
+        set pin $input
+        set gate [gate_of $net]
+        if {$gate ne "" && [driver_of [$input getNet]] eq $gate} {
+            # The driver hangs directly below a clock gate: move the gate, once a pass
+            if {[dict exists $moved_gates [$gate getName]]} continue
+            dict set moved_gates [$gate getName] 1
+            set pin [$gate findITerm CLK]
+        }
+        set lift [lift_clock_pin $pin $offset $joined]
+        if {$lift eq ""} continue
+        lassign $lift upper gain
+        dict set joined [$upper getName] 1
+        incr leaf_lifts
+        puts [format "late leaf %-52s %5.1f ps late, clock from %s (%.1f ps earlier)" $name $offset [$upper getName] $gain]
+        estimate_parasitics -placement
+    }
+    estimate_parasitics -placement
+    puts [format "late leaves pass %d: median %.1f ps, %d moved so far" $pass $median $leaf_lifts]
 }
 
 # ----------------------------------------------------------------------
