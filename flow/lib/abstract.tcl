@@ -36,6 +36,46 @@ read_sdc $design(sdc)
 
 write_timing_model -library_name $design(top)_$corner -cell_name $design(top) \
     $flow(build)/$design(top)_$corner.lib
+
+# The view's input checks are scalars, found with an ideal edge at each
+# pin (the SDC leaves out its drivers here), so they hold only for a
+# sharp edge. Without a limit in the view the level above drove the
+# tile's pins with edges of up to 597 ps at SS (ingress data into tile 7,
+# run r34), and a 298 ps edge on core_rst_n made the first cell inside
+# tile 7 take 210.7 ps against 24.4 ps in the tile's own timing: flat
+# timing missed setup there by 10.0 ps where the view's check had
+# 166.1 ps to spare.
+# Every data input of the view gets view_input_slew as its
+# max_transition, which the level above's repair then meets and its
+# sign-off checks. Clock pins are left to the clock checks.
+set view_input_slew 150.0                               ;# ps
+proc limit_input_slew {file limit} {
+    set in [open $file]
+    set text [read $in]
+    close $in
+    set out {}
+    set pin ""
+    set added 0
+    foreach line [split $text "\n"] {
+        lappend out $line
+        if {[regexp {^\s*(pin|bus)\("([^"]+)"\)\s*\{} $line -> kind name]} {
+            set pin [expr {$kind eq "pin" ? $name : ""}]
+            continue
+        }
+        if {$pin eq "" || $pin in {core_clk fabric_clk}} continue
+        if {[regexp {^(\s*)direction : input;} $line -> indent]} {
+            lappend out "${indent}max_transition : $limit;"
+            incr added
+        }
+    }
+    if {!$added} { error "abstract.tcl: no data input pin found in $file" }
+    set handle [open $file w]
+    puts -nonewline $handle [join $out "\n"]
+    close $handle
+    return $added
+}
+puts "view input pins limited to $view_input_slew ps: \
+    [limit_input_slew $flow(build)/$design(top)_$corner.lib $view_input_slew]"
 # Obstructions follow the tile's shapes, so that the cluster's router
 # reaches the edge pins: with the occupied layers bloated over the whole
 # tile it found no access point on the pass-through pins (DRT-0073) and
