@@ -32,6 +32,19 @@ set_timing_derate -late  1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
+# The tile's timing views carry one clock-to-output arc a pin, the
+# latest, and the level above times hold on it. Tile 1's rfq_pop[1]
+# changed about 218 ps after the tile's clock pin at FF on its earliest
+# path, against the view's 300 ps (run r34, flat timing), so the
+# cluster's hold repair never saw the path from tile 1's pop_report
+# registers into spill controller 1, which flat timing missed by 39.5 ps.
+# Early arcs of the tiles count at 0.70 of the view, under the earliest
+# flat ratio found (0.73); with the tiles' netlists read flat, their own
+# cells' delays stand and this line does not apply.
+if {[llength [get_lib_cells -quiet */agg_tile]]} {
+    set_timing_derate -early 0.70 -cell_delay [get_cells u_tile*]
+}
+
 # ----------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------
