@@ -12,7 +12,7 @@ Oriel-AGG design review
 The design was reviewed against its requirements before design work, for
 ordinary operation, limits, errors, mode changes and budgets (cases O, R and
 B). Cases L1 to L14 came up in later changes to the architecture, cases C1 to
-C3 in a review of the first routed runs ahead of closure, cases C4 to C24 in
+C3 in a review of the first routed runs ahead of closure, cases C4 to C27 in
 the closure runs, and cases T1 to T6 in a review of the near-square outline
 trial (run r24) against the requirements and this specification, and are kept
 in the same form. Each finding is listed below with its failing case, its
@@ -569,6 +569,45 @@ the checks of the reference and cycle models.
      - The capturing register moved to its slower twin (+2.07 ps) in run
        r35. The step left the flow with the buffer of case C23.
      - run r35
+   * - C25
+     - Registers that the tree builder hangs on an upper clock net were
+       balanced as if that net were a leaf: two delay buffers ahead of the
+       level-3 buffer ``clkbuf_3_2_0`` put its eleven leaves 68 to 87 ps
+       after the median at SS. The port registers on those leaves were
+       lifted onto the upper net itself, which broke the clock pin slew
+       limit (case C23); the register spread reached 110.0 ps at sign-off,
+       and spill controller 1's leaves, 46 to 50 ps late, made flat timing
+       miss hold by 39.5 ps from tile 1's ``pop_report`` registers (run r34).
+     - high
+     - On a net that drives clock buffers the delay buffers go ahead of its
+       early registers alone, and a leaf more than 20 ps late takes its
+       driver's clock from higher up its branch, one leaf onto a net a pass
+       (specification, section 8).
+     - run r36
+   * - C26
+     - The tile's views carry no input transition limit and their input
+       checks are scalars found with an ideal edge. The cluster drove tile
+       pins with edges of up to 597 ps at SS, and a 298 ps edge on tile 7's
+       ``core_rst_n`` made the first cell inside the tile take 210.7 ps
+       where the tile's own timing has 24.4 ps: flat timing missed setup by
+       10.0 ps where the view's check had 166.1 ps to spare (run r34).
+     - medium
+     - Each data input of the tile's views carries a 150 ps transition
+       limit, which the cluster's repair meets and its sign-off checks
+       (specification, section 10). On run r34's placement, repair met it
+       on every tile pin with 585 buffers.
+     - run r36
+   * - C27
+     - The views carry the latest clock-to-output arc of each pin, 300 ps
+       at FF for tile 1's ``rfq_pop[1]``, whose earliest flat path takes
+       about 218 ps, so neither the cluster's hold repair nor its sign-off
+       saw the paths into spill controller 1 (run r34).
+     - high
+     - The cluster's constraints count the tiles' early arcs at 0.70 of
+       the view (specification, section 10). On run r34's routed cluster
+       that showed 51 hold misses at FF, worst -41.9 ps, against flat
+       timing's -39.5 ps, all into spill controller 1.
+     - run r36
    * - T1
      - The edge stream enters the south edge and the writeback leaves the north
        edge (requirement 7), and the specification holds the edge stream and
@@ -732,6 +771,7 @@ run r32                                    C15, C17
 run r33                                    C18, C19, C20
 run r34                                    C21, C23
 run r35                                    C23, C24
+run r36                                    C25, C26, C27
 the pass-through buffer check              C22
 the fabric register step on r31            C16
 ========================================== ==========================================

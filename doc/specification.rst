@@ -738,7 +738,15 @@ against an early clock. A register on a port path more than 35 ps after the mean
 at SS takes its clock from higher up its branch in the same way, so that
 the port budgets, which count from the mean, hold for it. Both moves pass
 only buffers, never a clock gate. Free leaf nets whose flops arrive more than 15 ps
-before the median get delay buffers ahead of their driver. A register whose
+before the median get delay buffers ahead of their driver. A leaf whose flops
+arrive more than 20 ps after the median on average then takes its driver's
+clock from higher up its branch, or, where the driver hangs directly below a
+clock gate, moves its gate, in two passes. The leaf's own driver still drives
+its flops, so their clock pins keep its slew. Without this step leaves under
+one level-3 buffer arrived 68 to 87 ps after the median at SS (run r34's
+clock tree stage); they set the register spread of 110.0 ps at sign-off,
+and spill controller 1's late leaves let tile 1's ``pop_report`` paths miss
+hold in flat timing. A register whose
 clock pin lies more than 80 um from its driver gets a buffer halfway between
 them. In run r33, ``batch_done``'s register hung 130 um from an upper-level
 buffer and read 123.0 ps of clock pin slew at TT. The SRAM clock pins
@@ -968,6 +976,19 @@ that late still holds. A fabric output must stay stable for 25 ps, which
 covers half the tile's fabric register spread (16.8 ps in run r22) and the
 fabric trunk's difference between tile pins. Flat timing across both levels
 holds the split at SS and FF.
+
+Two more limits keep the cluster within what the views can model. The
+cluster's constraints count the tiles' early arcs at 0.70 of the view,
+under the smallest ratio of earliest flat arc to view arc found (0.73, tile
+1's ``rfq_pop[1]`` at FF in run r34: about 218 ps on its earliest path
+against 300 ps in the view), so that the cluster's hold repair and sign-off
+see the paths from the tiles' outputs as flat timing does. The view's input
+checks are scalars found with a sharp edge at the pin, so each data input of
+the view carries a transition limit of 150 ps, which the cluster's repair
+meets and its sign-off checks. Without it the cluster drove tile pins with
+edges of up to 597 ps at SS, and a 298 ps edge on tile 7's ``core_rst_n`` made the
+first cell inside the tile take 210.7 ps, where flat timing missed setup by
+10.0 ps and the view's check had 166.1 ps to spare (run r34).
 
 Three loops bound the period. The merge node compares, combines and pops in
 one cycle and is built and placed first. The refill loop spans the tile
