@@ -60,9 +60,14 @@ register clock pin, so they need none of the project's Tcl.
 
 The views carry one clock-to-output arc a pin, the latest. A tile output
 with paths of different lengths therefore reads later than its earliest
-path, by about 77 ps at ``rfq_pop[1]`` at FF (run r33), so hold at the level above is
-optimistic on such outputs. Flat timing across both levels (the project's
-flat timing check) is the reference for hold at the tile pins.
+path: ``rfq_pop[1]`` reads 300 ps at FF against about 218 ps on its earliest
+flat path (run r34), so hold at the level above is optimistic on such
+outputs. The cluster's constraints count the tiles' early arcs at 0.70 of
+the view for that reason (specification, section 10); a level that reads
+the cluster's own views needs the same care. Flat timing across both
+levels (the project's flat timing check) is the reference for hold at the
+tile pins. The tile's views carry a 150 ps transition limit on every data
+input, since their input checks were found with an ideal edge.
 
 ``make activity`` runs the testbench's peak workload on the final netlists of
 both levels with ``core_clk`` at 943 ps and ``fabric_clk`` at 833 ps, and
