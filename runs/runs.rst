@@ -57,6 +57,8 @@ r33    agg_cluster  signoff   1f03206 7.3        0.0       13.8 / 3.7  0        
 r34    agg_tile     signoff   2e13194 5.2        0.0       29.6 / 8.9  0        0     5,105.9     32,345
 r34    agg_cluster  signoff   2e13194 5.1        0.0       9.8 / 0.2   0        0     10,499.5    66,876
 r35    agg_cluster  signoff   8e7d2ec 5.8        0.0       8.7 / 2.1   0        0     10,499.9    66,879
+r36    agg_tile     signoff   c380ffd 5.2        0.0       29.6 / 8.9  0        0     5,105.9     32,345
+r36    agg_cluster  signoff   c380ffd 5.0        0.0       9.8 / 1.1   0        0     10,587.4    67,323
 ====== ============ ========= ======= ========== ========= =========== ======== ===== =========== =========
 
 Run r03 is a synthesis-only count of the top's own logic (tiles as black boxes,
@@ -114,6 +116,10 @@ tile files as r33's), and its figures are sign-off's.
 Run r35 is a trial of two ECO steps on r34's routed cluster (commits bcb4419
 and 8e7d2ec, taken out again in ee32f00); its figures are sign-off's, which
 failed on port skew.
+Run r36 is ``make signoff`` of both levels with the flow of commit c380ffd
+on r34's tile build (the same tile files, which a rebuild from an empty
+folder at commit 25b2fbe reproduced), so that make wrote the tile's views
+again and built the cluster from synthesis; its figures are sign-off's.
 
 2. Records
 ==========
@@ -151,4 +157,5 @@ r31      r31-clean-signoff.rst              end beat registered, swaps for slew 
 r32      r32-clean-signoff.rst              tile signed off, trunk repeaters kept, cluster reroute to be cleared of the trunk's spine repeaters
 r33      r33-clean-signoff.rst              spine at 0.45 and clock cells off the SRAMs' rail ends kept, cluster open on one clock pin's slew
 r34, r35 r34-clean-signoff.rst              clock copies on leaf nets only and remote pins buffered kept, ECO clock pin buffer taken out
+r36      r36-clean-signoff.rst              upper-net registers delayed alone, late leaves moved up, view input limit and early arc derate kept
 ======== ================================== ==============================================
