@@ -12,7 +12,7 @@ Oriel-AGG design review
 The design was reviewed against its requirements before design work, for
 ordinary operation, limits, errors, mode changes and budgets (cases O, R and
 B). Cases L1 to L14 came up in later changes to the architecture, cases C1 to
-C3 in a review of the first routed runs ahead of closure, cases C4 to C27 in
+C3 in a review of the first routed runs ahead of closure, cases C4 to C29 in
 the closure runs, and cases T1 to T6 in a review of the near-square outline
 trial (run r24) against the requirements and this specification, and are kept
 in the same form. Each finding is listed below with its failing case, its
@@ -555,12 +555,13 @@ the checks of the reference and cycle models.
        about 80 um from its driver, and they read 73.1 to 82.4 ps of clock
        pin slew at TT (run r34).
      - medium
-     - None yet. A buffer at the five registers on their own net, put in
-       by the ECO round (run r35), took the worst pin to 45.3 ps, but it
-       put them 51.2 ps after the mean arrival at SS against 47.15 ps, and
-       it was taken out of the flow. The next fix feeds such a buffer from
-       the level above through a strong driver.
-     - run r35
+     - A buffer at the five registers on their own net, put in by the ECO
+       round (run r35), took the worst pin to 45.3 ps, but it put them
+       51.2 ps after the mean arrival at SS against 47.15 ps, and it was
+       taken out of the flow. The cause was then found (case C25); with it
+       fixed no port register is lifted, and the worst register clock pin
+       reads 40.8 ps at TT.
+     - runs r35 and r36
    * - C24
      - With that buffer in place, a scan hop from one register's QN
        straight into the next one's SI read -0.09 ps of hold at FF after
@@ -595,8 +596,10 @@ the checks of the reference and cycle models.
      - Each data input of the tile's views carries a 150 ps transition
        limit, which the cluster's repair meets and its sign-off checks
        (specification, section 10). On run r34's placement, repair met it
-       on every tile pin with 585 buffers.
-     - run r36
+       on every tile pin with 585 buffers. In run r36 the ECO round's
+       repair left two pins over it (162.6 and 154.8 ps), which stay open
+       under a pending row; why that repair left them was not traced.
+     - run r36 (flat setup +2.8 ps at SS; two pins open)
    * - C27
      - The views carry the latest clock-to-output arc of each pin, 300 ps
        at FF for tile 1's ``rfq_pop[1]``, whose earliest flat path takes
@@ -607,6 +610,24 @@ the checks of the reference and cycle models.
        the view (specification, section 10). On run r34's routed cluster
        that showed 51 hold misses at FF, worst -41.9 ps, against flat
        timing's -39.5 ps, all into spill controller 1.
+     - run r36 (flat hold on those paths met)
+   * - C28
+     - The clock tree stage buffers a register clock pin more than 80 um
+       from its driver after the late port register rule has judged the
+       register, so the rule never sees the buffer's delay. In run r36
+       ``batch_done``'s register ended 48.05 ps after the mean at SS
+       against the 47.15 ps port window.
+     - low
+     - None yet. The next fix buffers remote pins before that rule.
+     - run r36 (open under a pending row)
+   * - C29
+     - Flat timing counts a fabric input's delay from a tile fabric
+       register's early clock arrival and the capturing register's clock
+       late over the same trunk, with no reconvergence credit between the
+       two, so ``fbus_l_in[131]`` into tile 3 read -3.1 ps of hold at FF
+       in run r36 (+1.5 ps in run r34) with 41.6 ps of data cells.
+     - low
+     - None yet; listed as a miss of the flat timing check.
      - run r36
    * - T1
      - The edge stream enters the south edge and the writeback leaves the north
@@ -771,7 +792,7 @@ run r32                                    C15, C17
 run r33                                    C18, C19, C20
 run r34                                    C21, C23
 run r35                                    C23, C24
-run r36                                    C25, C26, C27
+run r36                                    C23, C25 to C29
 the pass-through buffer check              C22
 the fabric register step on r31            C16
 ========================================== ==========================================

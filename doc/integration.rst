@@ -20,9 +20,9 @@ interface datasheet and are not repeated here.
 
 These notes give what the chip needs to place, supply, clock, reset, test
 and configure the cluster. Figures that are measured on the layout are
-taken from run r34 at both levels, the run of record (its run record and
+taken from run r36 at both levels, the run of record (its run record and
 the IR and timing report give the rest). The hand-off views were built from
-r34 by ``make handoff RUN_agg_tile=r34 RUN_agg_cluster=r34``, and the
+r36 by ``make handoff RUN_agg_tile=r36 RUN_agg_cluster=r36``, and the
 manifest names that run.
 
 2. Hand-off views
@@ -169,10 +169,10 @@ of the run of record are listed below.
 ============================================= ========== ===============
 Figure                                        Value      Run
 ============================================= ========== ===============
-peak-workload power at TT                     145.5 mW   r34
-IR drop at 1.25 times the power, VDD, worst   1.972%     r34
+peak-workload power at TT                     145.6 mW   r36
+IR drop at 1.25 times the power, VDD, worst   1.972%     r36
 tile instance, all three terms
-IR drop at 1.25 times the power, VSS, worst   1.814%     r34
+IR drop at 1.25 times the power, VSS, worst   1.814%     r36
 tile instance, all three terms
 ============================================= ========== ===============
 
@@ -206,8 +206,8 @@ balanced to the tiles' pass-through registers.
 ============================================== ========= ========= ========= =============
 Latency from the cluster pin                   SS        TT        FF        Run
 ============================================== ========= ========= ========= =============
-``core_clk``, mean of the cluster's registers  572.6 ps  437.0 ps  363.6 ps  r34
-``fabric_clk``, the cluster's fabric register  369.6 ps  294.9 ps  255.1 ps  r34
+``core_clk``, mean of the cluster's registers  538.3 ps  411.1 ps  341.9 ps  r36
+``fabric_clk``, the cluster's fabric register  375.4 ps  300.0 ps  259.9 ps  r36
 ============================================== ========= ========= ========= =============
 
 Each port budget is the time outside the cluster in the functional mode,
@@ -281,9 +281,9 @@ listed below.
 ==================================== ============= ===============
 Chains                               Flops         Run
 ==================================== ============= ===============
-each tile, chains 0 to 4             5,899         r34
-spine, chains 40 to 43               8,510         r34
-all 44 chains                        55,703        r34
+each tile, chains 0 to 4             5,899         r36
+spine, chains 40 to 43               8,510         r36
+all 44 chains                        55,703        r36
 ==================================== ============= ===============
 
 The cluster's fabric reset register lengthens tile 0's fabric chain by one

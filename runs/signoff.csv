@@ -16,18 +16,18 @@ agg_cluster,bench_single_last_pass_records_per_cycle,0.793
 agg_cluster,bench_steady_end_ns,128.112
 agg_cluster,bench_steady_start_ns,37.488
 agg_cluster,bench_writeback_records_per_cycle,1.687
-agg_cluster,cell_area_um2,10499.5
+agg_cluster,cell_area_um2,10587.4
 agg_cluster,core_area_um2,161224
 agg_cluster,die_area_um2,162000
 agg_cluster,excepted_endpoints,0
 agg_cluster,exceptions,2
-agg_cluster,hold_slack_ns,0.000182
+agg_cluster,hold_slack_ns,0.001058
 agg_cluster,period_ns,0.943
-agg_cluster,power_mw,145.475
-agg_cluster,setup_slack_ns,0.005077
+agg_cluster,power_mw,145.58
+agg_cluster,setup_slack_ns,0.005044
 agg_cluster,synth_cells,46922
 agg_cluster,timed_endpoints,44510
-agg_cluster,wire_length_um,1.81716e+06
+agg_cluster,wire_length_um,1.82353e+06
 agg_tile,bench_batch_cycles,1044
 agg_tile,bench_batch_edges_per_cycle,1.962
 agg_tile,bench_cycles,1108
