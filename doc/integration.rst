@@ -21,9 +21,12 @@ interface datasheet and are not repeated here.
 These notes give what the chip needs to place, supply, clock, reset, test
 and configure the cluster. Figures that are measured on the layout are
 taken from run r36 at both levels, the run of record (its run record and
-the IR and timing report give the rest). The hand-off views were built from
-r36 by ``make handoff RUN_agg_tile=r36 RUN_agg_cluster=r36``, and the
-manifest names that run.
+the IR and timing report give the rest). The hand-off views of record were
+built from run r34 by ``make handoff RUN_agg_tile=r34 RUN_agg_cluster=r34``,
+and the manifest names that run. On r36 the same target stopped at the
+read-back of the cluster's TT view, which times ``wb_ready`` into
+``batch_done``'s register with 14.4 ps less slack than the sign-off (5 ps
+allowed); r36's views are not handed over.
 
 2. Hand-off views
 =================

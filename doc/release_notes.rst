@@ -22,13 +22,17 @@ Step                                Run       Verdict
 ``make signoff``, cluster           r36       SIGNOFF FAIL, 27 checks passed
 ``signoff run --release``, tile     r36       SIGNOFF PASS, 28 checks passed
 ``signoff run --release``, cluster  not run   an open item fails it
-``make handoff``                    r36       @@HANDOFF
+``make handoff``                    r36       stopped at one read-back
 =================================== ========= ===================================
 
 Run r36's ``make signoff`` began on r34's tile build, whose stages were up
 to date by their input hashes, so make wrote the tile's views again and
 built the cluster from synthesis. A rebuild of the tile from an empty build
-folder gave the same netlists, parasitics, LEF and Liberty views.
+folder gave the same netlists, parasitics, LEF and Liberty views. ``make
+handoff`` on r36 wrote and read back every view but the cluster's at TT,
+whose ``wb_ready`` path into ``batch_done``'s register shows 14.4 ps less
+slack than the sign-off, where the read-back allows 5 ps; the rest of that
+target did not run, so no manifest was written.
 
 2. What is signed off
 =====================

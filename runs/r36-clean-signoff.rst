@@ -20,7 +20,13 @@ the ECO round's extraction read 40.8 ps for the worst register clock pin at
 TT), which the clone took before the cluster's sign-off started; neither
 touches a stage's inputs. ``make activity`` and ``make handoff
 RUN_agg_tile=r36 RUN_agg_cluster=r36`` ran after the sign-off, at commit
-a9e4e58.
+a9e4e58. The activity run passed the bench's checks (740 s). The hand-off
+stopped after 177 s at the read-back of the cluster's TT view: ``wb_ready``
+into ``batch_done``'s register reads 174.5 ps of slack in the view against
+188.9 ps at sign-off, 14.4 ps apart where the check allows 5 ps below
+sign-off. Every other view that it read back passed, and no manifest was
+written. Why the view is short there was not traced; it is the register
+that misses the port window (section 4).
 
 To show that the copied tile is what the committed flow builds, a second
 fresh clone of commit 25b2fbe built the tile from an empty build folder at
@@ -191,6 +197,9 @@ register into tile 0's output gates, and the worst other hold path +0.5 ps.
   ``tool:`` row. The cluster's release run was not made: an open item fails
   it.
 - Flat timing misses hold by 3.1 ps at FF on ``fbus_l_in[131]``.
+- ``make handoff`` on r36 stopped at the cluster's TT view read-back
+  (-14.4 ps against sign-off on ``wb_ready`` into ``batch_done``); the
+  hand-off of record stays r34's.
 - The next fixes: buffer remote clock pins ahead of the late port register
   rule; find why the ECO round's repair leaves a tile pin over the views'
   limit, or buffer those pins by ECO; give the fabric inputs' hold the

@@ -89,7 +89,13 @@ hold at FF on one fabric input, `fbus_l_in[131]` into tile 3's
 clock arrival while the capturing register's clock is late-derated over the
 same 200 ps trunk, and no reconvergence credit applies between them (r34:
 +1.5 ps on the same path). Setup passes at +2.8 ps at SS and the other hold
-paths at +0.5 ps at FF. @@HANDOFF
+paths at +0.5 ps at FF. `make activity` ran on r36 (the peak workload on
+both final netlists, bench checks passed). `make handoff RUN_agg_tile=r36
+RUN_agg_cluster=r36` stopped at one read-back: the cluster's TT view times
+`wb_ready` into `batch_done`'s register with 14.4 ps less slack than the
+sign-off, where the check allows 5 ps (not traced; the same register misses
+the port window). The hand-off of record therefore stays r34's (section 2
+of doc/integration.rst).
 
 Release 1.0 is not made: it needs SIGNOFF PASS at both levels under the
 release bars (doc/release_notes.rst lists each step's verdict).
