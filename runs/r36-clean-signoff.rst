@@ -145,8 +145,10 @@ over 40.8 ps at TT.
 **Tile input edges.** Before the ECO round two tile pins were over the new
 limit, ``u_tile7/scan_in[2]`` at 167.7 ps and ``u_tile3/ing_data[111]`` at
 154.8 ps; the round's repair left both nets and the threshold swaps found no
-driver to swap, so they end at 162.6 and 154.8 ps. Why the round's repair
-left them was not traced.
+driver to swap, so they end at 162.6 and 154.8 ps. OpenROAD reads the same
+two pins over on the final database with its SPEF at SS; each is a two-pin
+net from a repair buffer (``wire39409``, ``wire38909``) to the tile pin. Why
+the round's repair left them was not traced.
 
 **Port skew.** ``batch_done``'s clock pin hangs behind the buffer that the
 clock tree stage puts halfway to a clock pin more than 80 um from its driver
