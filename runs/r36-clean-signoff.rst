@@ -45,6 +45,9 @@ and database differ only in time stamps (1,440 bytes of the GDS).
                 5_slew_loads 112 s  6_finish 152 s  6_gds 108 s
                 (11,872 s from the start to the GDS)
    sign-off     cluster 1,908 s (13,780 s from the start)
+   checks       1,633 s after it; make signoff ended 15,413 s (4 h 17 min)
+                after its start and failed, since the cluster's sign-off
+                and the flat timing check failed
 
 The placement, clock tree and global route were slower than in r34 (place
 2,171 s against 1,349 s in r33) because the cluster ran at 11 threads beside
