@@ -372,7 +372,7 @@ class SpillController:
     POP_TO_ARBITRATION = 3
     READ_TO_TILE = 3
     READ_TO_KEY = 2
-    KEY_SHIFT = 8
+    KEY_SHIFT = 0
 
     def __init__(self, tile, params, log_writes=False):
         self.tile = tile
@@ -467,7 +467,7 @@ class SpillController:
             return None
         return self.schedule[leaf][0]
 
-    # Only the upper 8 bits of the last fetched key take part
+    # The whole 16-bit last fetched key takes part, as in the RTL
     def urgency(self, leaf):
         return self.next_item(leaf)[1], self.last_key[leaf] >> self.KEY_SHIFT
 

@@ -83,7 +83,7 @@ module agg_spill_controller #(
     logic [BASE-1:0]        leaf_base [LEAVES];
     logic [7:0]             leaf_pointer [LEAVES];
     logic [OUTSTANDING-1:0] outstanding [LEAVES];
-    logic [7:0]             last_key [LEAVES];
+    logic [15:0]            last_key [LEAVES];
     logic [LEAVES-1:0]      leaf_run;
     logic [LEAVES-1:0]      leaf_demand;
     logic [LEAVES-1:0]      leaf_release;
@@ -161,21 +161,22 @@ module agg_spill_controller #(
     // Forecast candidate
     // ==================================================================
 
-    // Runs are ranked on the upper 8 key bits only. The forecast sets the
-    // read-ahead order and nothing else, so ties cost rate, never function.
+    // Runs are ranked on the whole 16-bit key of each leaf's last fetched
+    // record, and a tie goes to the lower leaf. The forecast sets the
+    // read-ahead order and nothing else.
     logic [LEAF_INDEX-1:0] forecast_index;
     logic                  forecast_valid;
     logic [LEAVES-1:0]     forecast_leaf;
 
     // Compare as a tree of order and equal pairs rather than a carry chain
-    function automatic logic not_above(logic [7:0] value, logic [7:0] limit);
-        logic [7:0] less;
-        logic [7:0] equal;
+    function automatic logic not_above(logic [15:0] value, logic [15:0] limit);
+        logic [15:0] less;
+        logic [15:0] equal;
 
         less  = ~value & limit;
         equal = ~(value ^ limit);
-        for (int span = 1; span < 8; span = 2 * span) begin
-            for (int b = 0; b < 8; b += 2 * span) begin
+        for (int span = 1; span < 16; span = 2 * span) begin
+            for (int b = 0; b < 16; b += 2 * span) begin
                 less[b]  = less[b+span] | (equal[b+span] & less[b]);
                 equal[b] = equal[b+span] & equal[b];
             end
@@ -191,7 +192,7 @@ module agg_spill_controller #(
     // Named, so that synthesis names the leaves' key registers after
     // g_leaf[n].key rather than after this block's local array
     always_comb begin : rank_tree
-        logic [7:0]            key [2*TREE];
+        logic [15:0]           key [2*TREE];
         logic                  valid [2*TREE];
         logic [LEAF_INDEX-1:0] index [2*TREE];
         logic                  left;
@@ -620,7 +621,8 @@ module agg_spill_controller #(
         assign leaf_base[i]    = base;
         assign leaf_pointer[i] = pointer;
 
-        // Last fetched key, upper byte
+        // Last fetched key. It is cleared in reset, so that a leaf not yet
+        // fetched since power-up ranks with a known key.
         logic key_clk;
 
         agg_clock_gate u_key_gate (
@@ -631,10 +633,14 @@ module agg_spill_controller #(
             .gclk    (key_clk)
         );
 
-        logic [7:0] key;
+        logic [15:0] key;
 
         always_ff @(posedge key_clk) begin
-            key <= read_data[111:104];
+            if (reset) begin
+                key <= '0;
+            end else begin
+                key <= read_data[111:96];
+            end
         end
 
         assign last_key[i] = key;
