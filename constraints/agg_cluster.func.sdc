@@ -48,7 +48,9 @@ if {[llength [get_lib_cells -quiet */agg_tile]]} {
 # ----------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------
-# Scan shift is off in functional mode.
+# Scan shift is off in functional mode. The enable's paths are timed in
+# the shift mode; its input delays below serve the flow, which reads
+# this SDC with the enable free.
 set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------

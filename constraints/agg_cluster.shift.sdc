@@ -48,8 +48,9 @@ if {[llength [get_lib_cells -quiet */agg_tile]]} {
 # ----------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------
-# Every chain shifts in this mode.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is left free, so that its paths to every scan flop and
+# clock gate, in the tiles too, are timed here with the input delays
+# below. Functional paths are timed at the shift period as well.
 
 # ----------------------------------------------------------------------
 # Drivers and loads

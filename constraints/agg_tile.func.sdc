@@ -31,7 +31,9 @@ set_timing_derate -late  1.05 -net_delay
 # Mode
 # ----------------------------------------------------------------------
 # Scan enable is held low, so the scan muxes and clock gate test pins
-# stay in their functional state.
+# stay in their functional state. Its paths are timed in the shift mode;
+# its input delays below serve the flow, which reads this SDC with the
+# enable free.
 set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------
@@ -82,7 +84,12 @@ set_input_delay  {*}$core_outside -min 0   [get_ports scan_en]
 # ----------------------------------------------------------------------
 set fabric_outside [at_mean_arrival fabric_clk]
 set_input_delay  {*}$fabric_outside -max 500 $fabric_inputs
-set_input_delay  {*}$fabric_outside -min 0   $fabric_inputs
+# An abutting tile's or the cluster's fabric register may launch up to
+# 10 ps before the reference register: flat timing of run r36 found a
+# fabric input into tile 3 3.1 ps short of hold at FF, launched from a
+# register clocked early over the same trunk. The inputs therefore keep
+# 10 ps of hold margin.
+set_input_delay  {*}$fabric_outside -min -10 $fabric_inputs
 # A neighbor tile's fabric register may be clocked up to 25 ps late:
 # half the tile's fabric register spread (16.8 ps in run r22) and the
 # trunk's difference between tile pins.

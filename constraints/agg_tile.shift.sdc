@@ -30,9 +30,10 @@ set_timing_derate -late  1.05 -net_delay
 # ----------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------
-# Scan enable is held high, so every flop shifts and every clock gate
-# is open.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is left free, so that its paths to every scan flop's
+# enable and every clock gate's test pin are timed here against the
+# 10 ns clocks with its input delays below. The shift paths and the
+# functional paths are both timed at this period.
 
 # ----------------------------------------------------------------------
 # Port drive and load

@@ -443,54 +443,6 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 
 # ----------------------------------------------------------------------
-# Late port registers
-# ----------------------------------------------------------------------
-# Sign-off holds the registers on port paths to 5% of the period around
-# the mean register arrival. The distributor's reset copy for edge_ready
-# landed on a leaf 49.9 ps after the mean (run r29), so a port register
-# more than 35 ps late at SS takes its clock from higher up its branch,
-# at the level whose arrival is nearest the lateness without passing it.
-set port_window 35.0
-set inputs {}
-foreach port [all_inputs -no_clocks] {
-    if {![string match scan_* [get_full_name $port]]} { lappend inputs $port }
-}
-set port_pins {}
-foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
-                      -endpoint_path_count 1] {
-    lappend port_pins [get_property $path_end endpoint]
-}
-foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
-                      -endpoint_path_count 50 -unique_paths_to_endpoint] {
-    lappend port_pins [get_property $path_end startpoint]
-}
-set port_cells {}
-foreach pin $port_pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm ne "" && $iterm ne "NULL"} { lappend port_cells [$iterm getInst] }
-}
-set mean [mean_clock_arrival core_clk $slow]
-set register_lifts 0
-foreach inst [lsort -unique $port_cells] {
-    if {[[$inst getMaster] isBlock]} continue
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    if {![string match *core_clk* [[$clock_pin getNet] getName]]} continue
-    set start [pin_arrival $clock_pin]
-    set offset [expr {$start - $mean}]
-    if {$offset <= $port_window} continue
-
-    set lift [lift_clock_pin $clock_pin $offset]
-    if {$lift eq ""} continue
-    lassign $lift net gain
-    incr register_lifts
-    puts [format "late port register %-44s %5.1f ps late, clock from %s (%.1f ps earlier)" \
-        [$inst getName] $offset [$net getName] $gain]
-}
-estimate_parasitics -placement
-puts "late port registers: $register_lifts lifted"
-
-# ----------------------------------------------------------------------
 # Remote register clock pins
 # ----------------------------------------------------------------------
 # The tree builder hangs a register on an upper net now and then.
@@ -538,6 +490,63 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 puts "remote register clock pins: $remote_buffers buffered"
+
+# ----------------------------------------------------------------------
+# Late port registers
+# ----------------------------------------------------------------------
+# Sign-off holds the registers on port paths to 5% of the period around
+# the mean register arrival. The distributor's reset copy for edge_ready
+# landed on a leaf 49.9 ps after the mean (run r29), so a port register
+# more than 35 ps late at SS takes its clock from higher up its branch,
+# at the level whose arrival is nearest the lateness without passing it.
+# The rule follows the remote pins' buffers: batch_done's register, judged
+# before its buffer went in, ended 48.05 ps late against 47.15 (run r36).
+set port_window 35.0
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_full_name $port]]} { lappend inputs $port }
+}
+set port_pins {}
+foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1] {
+    lappend port_pins [get_property $path_end endpoint]
+}
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 50 -unique_paths_to_endpoint] {
+    lappend port_pins [get_property $path_end startpoint]
+}
+set port_cells {}
+foreach pin $port_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "" && $iterm ne "NULL"} { lappend port_cells [$iterm getInst] }
+}
+set mean [mean_clock_arrival core_clk $slow]
+set register_lifts 0
+foreach inst [lsort -unique $port_cells] {
+    if {[[$inst getMaster] isBlock]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+
+    # A register behind its remote buffer moves up with the buffer, so
+    # that its clock pin stays near its driver.
+    set moved $clock_pin
+    set driver [driver_of [$clock_pin getNet]]
+    if {$driver ne "" && [string match remote_clock* [$driver getName]]} {
+        set moved [clock_input $driver]
+    }
+    if {![string match *core_clk* [[$moved getNet] getName]]} continue
+    set start [pin_arrival $clock_pin]
+    set offset [expr {$start - $mean}]
+    if {$offset <= $port_window} continue
+    set lift [lift_clock_pin $moved $offset]
+    if {$lift eq ""} continue
+    lassign $lift net gain
+    incr register_lifts
+    puts [format "late port register %-44s %5.1f ps late, clock from %s (%.1f ps earlier)" \
+        [$inst getName] $offset [$net getName] $gain]
+}
+estimate_parasitics -placement
+puts "late port registers: $register_lifts lifted"
 
 # ----------------------------------------------------------------------
 # Tile clock trunks

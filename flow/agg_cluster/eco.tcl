@@ -130,3 +130,48 @@ for {set step 0} {$step < 12} {incr step} {
 }
 puts [format "fabric register after the ECO: %d delay cells, %s" [llength [chain_cells]] \
     [join [lmap {corner value} $errors {format "%+.1f ps at %s" $value $corner}] ", "]]
+
+# ----------------------------------------------------------------------
+# Tile input pins near the views' limit
+# ----------------------------------------------------------------------
+# The round's repair_design left two tile inputs over the views' 150 ps
+# limit (u_tile7/scan_in[2] at 167.7 ps and u_tile3/ing_data[111] at
+# 154.8 ps on the routed extraction, run r36), each the far end of a
+# two-pin net from a repair buffer. A tile input over tile_pin_slew gets a
+# buffer just outside the tile, so that the long wire ends at the
+# buffer's input, whose limit is the library's.
+set tile_pin_slew 135.0                                 ;# ps
+set tile_pin_buffers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "agg_tile"} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isDoNotTouch]} continue
+        set name [$inst getName]/[[$iterm getMTerm] getName]
+        if {[string match *_clk [[$iterm getMTerm] getName]]} continue
+        set slew [get_property [get_pins $name] slew_max]
+        if {$slew eq "" || $slew <= $tile_pin_slew} continue
+
+        # Two microns out from the tile edge nearest the pin
+        lassign [$iterm getAvgXY] found x y
+        set margins [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+                          [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+        set side [lsearch -exact $margins [tcl::mathfunc::min {*}$margins]]
+        set micron [expr {double([$block getDbUnitsPerMicron])}]
+        set out [expr {2.0 * $micron}]
+        switch -- $side {
+            0 { set x [expr {[$box xMin] - $out}] }
+            1 { set x [expr {[$box xMax] + $out}] }
+            2 { set y [expr {[$box yMin] - $out}] }
+            3 { set y [expr {[$box yMax] + $out}] }
+        }
+        incr tile_pin_buffers
+        insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $name] \
+            -location [list [expr {$x / $micron}] [expr {$y / $micron}]] \
+            -buffer_name tile_pin_buffer$tile_pin_buffers -net_name tile_pin_net$tile_pin_buffers
+        puts [format "tile pin %-32s %6.1f ps: buffer outside the tile" $name $slew]
+    }
+}
+puts "tile input pins over $tile_pin_slew ps: $tile_pin_buffers buffered"

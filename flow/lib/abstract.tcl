@@ -34,6 +34,10 @@ set ::abstract_view    1
 set ::clock_tree_built 1
 read_sdc $design(sdc)
 
+# The functional SDC holds scan enable low, which would leave the view
+# without its checks, and the level above times it in the shift mode.
+unset_case_analysis [get_ports $scan(enable)]
+
 write_timing_model -library_name $design(top)_$corner -cell_name $design(top) \
     $flow(build)/$design(top)_$corner.lib
 

@@ -71,6 +71,10 @@ set ::abstract_view    1
 set ::clock_tree_built 1
 read_sdc $view_sdc
 
+# The functional SDC holds scan enable low, which would leave the view
+# without its checks, and the chip times it in the shift mode.
+unset_case_analysis [get_ports $scan(enable)]
+
 # The SDC's arrival measurement leaves each net's reduced model cached,
 # and its later set_load does not reach that model, so the parasitics
 # are read again.

@@ -86,11 +86,13 @@ proc open_stage {odb} {
 # fell from 2,198 to 1,771 (run r30). The caller therefore names
 # the parasitics: "placement" estimates them here first, "loaded" means a
 # SPEF is already read.
-# Sign-off times the enable only in the shift mode, at 10 ns, so here it
-# gets a 5 ns bound rather than a false path, which would leave every
-# scan pin unconstrained. It is timed against both clocks, so a
-# multicycle would compare the edges of one with the other. It is held
-# steady around every shift clock, so it needs no hold repair.
+# Sign-off times the enable only in the shift mode, against the 10 ns
+# clocks with the shift SDC's input delays (6,000 ps outside the tile,
+# 2,000 ps outside the cluster). Here it gets a 5 ns bound rather than a
+# false path, which would leave every scan pin unconstrained. It is timed
+# against both clocks, so a multicycle would compare the edges of one
+# with the other. Its hold is checked and repaired like any input's, with
+# the minimum input delay of 0 that sign-off uses.
 proc read_flow_sdc {{parasitics ""}} {
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         switch -- $parasitics {
@@ -102,7 +104,6 @@ proc read_flow_sdc {{parasitics ""}} {
     read_sdc $::design(sdc)
     unset_case_analysis [get_ports $::scan(enable)]
     set_max_delay 5000 -ignore_clock_latency -from [get_ports $::scan(enable)]
-    set_false_path -hold -from [get_ports $::scan(enable)]
     # A fanout bound makes the repair build a tree for high-fanout nets.
     # Without it the cluster's scan enable, on 8,500 flops, became one
     # chain of 70 slew buffers, 4.4 ns long (run r15).
