@@ -252,16 +252,17 @@ own clocks. Each is registered once in the spine and then in a two-flop
 pipeline in the spine and in every tile, so the cluster and the tiles assert
 and release the reset on the same edge. At the cluster's pins the reset takes
 hold on the third rising edge after the pin falls and is released on the
-third rising edge after it rises, so an edge beat can be accepted in the
-first cycle after the reset ends. The interface datasheet, section 2, gives
+third rising edge after it rises, so an edge beat is accepted in the first
+cycle after the reset ends. The interface datasheet, section 2, gives
 what each reset clears.
 
 At power-up both clocks must run before either reset is released. Each reset
 is then held low for at least 16 cycles of its own clock, and the two may be
 released in either order. A core reset alone discards the batch in progress
 and leaves the pass-through running. A fabric reset alone clears the
-pass-through registers and leaves the aggregation running. While a cluster's
-fabric reset is low, its ``fbus_*_out`` carry zeros, and the clusters below
+pass-through registers and leaves the aggregation running. From the fourth
+``fabric_clk`` edge after a cluster's fabric reset pin falls until the reset is
+released, its ``fbus_*_out`` carry zeros, and the clusters below
 it pass those zeros on, so the chip resets the fabric domain of a whole
 column of clusters together. The SRAMs are not cleared, and no SRAM word is
 read before it is written in a batch.

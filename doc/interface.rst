@@ -39,7 +39,9 @@ core     core_clk     0.943 ns     10 ns        all logic except pass-through
 fabric   fabric_clk   0.833 ns     10 ns        pass-through flops only
 ======== ============ ============ ============ =============================
 
-The two clocks are asynchronous, and no signal crosses between them.
+The two clocks are asynchronous, and no signal crosses between them. Once its
+reset has been released, either clock may stop and restart without affecting
+the other domain.
 
 Both resets are active low and synchronous to their own clock. The cluster
 registers each reset pin once, and then each tile and the top level take that
@@ -69,8 +71,9 @@ aggregation running. Transfers accepted before the core reset takes hold are
 discarded, with any batch that was in progress. The SRAM contents are not
 cleared and are never read before they are written in a new batch.
 
-``edge_ready`` can be 1 from the third rising edge after the core reset pin
-rises, so an edge beat can be accepted in the first cycle after the reset ends.
+``edge_ready`` is 1 on the third rising edge after the core reset pin rises,
+so an edge beat is accepted in the first cycle after the reset ends. While a
+core reset holds ``edge_ready`` at 0, the sender may withdraw ``edge_valid``.
 ``wb_valid`` is 0 from the third rising edge after the pin falls until the
 next batch produces a result.
 
@@ -303,12 +306,15 @@ Address Name         Reset        Field
                                   [5] DUAL, two tiles may be in their last pass at once.
 ======= ============ ============ ============================================================
 
-Writes to other addresses are ignored. A CONFIG packet writes a pending copy of
+Writes to other addresses are ignored, as are write data bits outside a
+register's fields. A CONFIG packet writes a pending copy of
 the register. The pending copy takes effect only while the cluster is idle: no
 batch open (no EDGE since the last FLUSH) and every batch finished (its end beat
 sent). A CONFIG packet inside an open batch therefore applies from the next
 batch on, and an EDGE packet that follows a CONFIG packet in an idle cluster is
-steered by the new values. A batch is always processed with the configuration
+steered by the new values. In an idle cluster ``edge_ready`` can be 0 for up to
+nine cycles after a CONFIG packet is accepted, while the live registers load.
+A batch is always processed with the configuration
 that held when its first EDGE packet arrived.
 
 A FLUSH closes the stream. From the cycle after a FLUSH is accepted,

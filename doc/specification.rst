@@ -353,7 +353,9 @@ middle pass from 43 runs to 8, pass 2 a middle pass from 8 runs to 2, and pass
 pass from 22 runs to 4 and pass 2 is the last.
 
 Pass 0 takes two edges a cycle per tile while half of the partials combine,
-because the root sends one record a cycle. A middle pass reads and writes every
+because the root sends one record a cycle. At ``W`` below ``F``, the END of the
+leaves without a run costs merge cycles, and the peak workload takes 10.67
+edges a cycle at ``W`` = 2 and about 15.6 at ``W`` = 4. A middle pass reads and writes every
 record through one SRAM port and runs at 0.5 record a cycle at most. A last
 pass runs at one record a cycle at most per tile, and the writeback carries two
 records a cycle. The measured rates are in section 5.
@@ -472,7 +474,8 @@ The first two columns are edges a cycle and the last is records a cycle.
 The rates below were produced by ``python3 model/cycle_model.py`` with the
 sizes of section 1, ``W`` = ``F`` = 6 and seed 1. A whole-pass figure counts
 from the pass's first refill to its end-of-pass token, and a steady figure
-counts from its 16th to its 16th-last record.
+divides the records after the 16th, up to and including the 16th-last, by the
+cycles between the transfers of those two records.
 
 =============================================================== ======= =======
 Workload                                                        Whole   Steady
