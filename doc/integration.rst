@@ -226,14 +226,16 @@ Ports                         Clock     Outside (ps)  Counted from
 ============================= ========= ============= ====================================
 ``edge_*``, ``core_rst_n``    core      425           mean of the cluster's core registers
 ``wb_*``                      core      470           mean of the cluster's core registers
-``scan_en``                   both      425           each clock's registers
 ``fbus_*``, ``fabric_rst_n``  fabric    330           the tiles' pass-through registers
 ``scan_in``, ``scan_out``     per chain 50            the chain's registers
 ============================= ========= ============= ====================================
 
 The minimum input and output delay is 0 ps on every port. The scan ports
 carry nothing in the functional mode. In the shift mode every port gets 2 ns
-of the 10 ns period outside the cluster.
+of the 10 ns period outside the cluster. ``scan_en`` is held at 0 in the
+functional mode and timed in the shift mode alone, with those 2 ns counted
+from each clock's registers, to every scan flop and clock gate of the cluster
+and its tiles.
 
 Between two abutting clusters the pass-through path runs from a south-row
 tile register of one cluster to a north-row tile register of the next, with

@@ -180,8 +180,8 @@ A leaf therefore takes at most two records in seven cycles on demand alone.
 ``rfd_data`` is the SRAM's read data without a register. ``rfd_valid``,
 ``rfd_kind`` and ``rfd_leaf`` come from flops that are loaded with the read,
 so they are valid in the same cycle as the data. The spill controller's
-last-key register for the leaf loads the upper 8 bits of the key from the same
-read data. The path from the macro through the channel to the tile's input
+last-key register for the leaf loads the record's 16-bit key from the same read
+data. The path from the macro through the channel to the tile's input
 register rests on the macro's typical-only timing (218 ps clock to output), so
 the loop's timing is an estimate until the cluster is timed with derates.
 
@@ -278,8 +278,9 @@ one SRAM access, chosen in the order below.
    read that waits for it gets the next cycle, because ``spl_ready`` is then 0
    for one cycle, so the two alternate and neither starves.
 
-The forecast compares only the upper 8 bits of each leaf's last fetched key,
-and a tie goes to the lowest leaf. A run is exhausted once its last word has
+The forecast compares the whole 16-bit last fetched key of each leaf, and a tie
+goes to the lowest leaf. The last-key registers are cleared in reset, so a leaf
+not yet fetched since then ranks with key 0. A run is exhausted once its last word has
 been read. After the final refill
 of a pass the controller sends the pass end (``rfd_kind`` 2).
 
@@ -550,7 +551,9 @@ setup by 36 ps after routing (run r27). The copies hold the same value in
 every cycle, and synthesis keeps them apart (``synth(keep_registers)``). Every clock gate is forced open while its
 reset is asserted, so a flop behind a closed gate is cleared on the edge after
 the pipelined reset asserts. Data flops guarded by a valid bit have no reset,
-and every valid, state and counter flop has one.
+and every valid, state and counter flop has one, as have the spill
+controllers' last-key registers, which the read-ahead ranking reads whether or
+not they have been loaded.
 
 A pin that is low at one rising edge is enough for the logic. The cluster's
 reset register takes it on that edge, the pipelined reset asserts on the

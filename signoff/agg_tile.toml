@@ -75,6 +75,17 @@ stage  = "layout"
 reason = "scan flops replace plain flops before placement and chains are stitched after global placement"
 
 # ======================================================================
+# Power
+# ======================================================================
+
+# Power and IR are taken over the steady window of the peak run (the
+# bench's first, which sign-off takes as the workload), in which the
+# tile merges and its spill SRAM is accessed every cycle.
+[power]
+from_ns  = "steady_start_ns"
+to_ns    = "steady_end_ns"
+
+# ======================================================================
 # Testbenches
 # ======================================================================
 
