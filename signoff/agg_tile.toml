@@ -65,6 +65,18 @@ driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 # ======================================================================
+# Power
+# ======================================================================
+
+# Power and IR are taken over the peak run's steady window, where all
+# eight tiles merge at 16 edges a cycle. The cluster testbench prints the
+# window, and this tile is its u_tile0.
+[power]
+workload = "test=peak"
+from_ns  = "steady_start_ns"
+to_ns    = "steady_end_ns"
+
+# ======================================================================
 # Scan
 # ======================================================================
 
