@@ -437,7 +437,8 @@ HANDOFF_FILES := \
 
 handoff_files: $(HANDOFF_FILES) handoff_activity
 
-# Peak workload on the final netlists, SAIF for power and IR
+# The peak workload's steady window on the final netlists, SAIF for
+# power and IR
 activity:
 	@mkdir -p $(dir $(ACTIVITY))
 	env THREADS=$(THREADS) python3 flow/lib/handoff_activity.py $(ACTIVITY) $(HANDOFF_FROM_agg_cluster)/6_final.v $(TILE_NETLIST)

@@ -115,7 +115,7 @@ if activity:
         path = handoff / name
         hashes[name] = sha256(path)
         rows.append((name, f"{path.stat().st_size:,}", hashes[name], runs["agg_cluster"][0], head,
-                     "make activity, bench run peak on the final netlists"))
+                     "make activity, steady window of bench run peak on the final netlists"))
 
 # ----------------------------------------------------------------------
 # Consistency of the levels
@@ -154,6 +154,8 @@ if activity:
         netlist = f"netlist/{level}.v"
         if hashes[netlist] not in record:
             problems.append(f"The activity was simulated on another {level} netlist than {netlist}.")
+    if not re.search(r"^window +\S+ to \S+ ns", record, re.M):
+        problems.append("The activity record names no window, so the SAIF may average the whole peak run.")
 else:
     notes.append("No peak-workload activity is handed over: no passing run of make activity "
                  "was found.")
