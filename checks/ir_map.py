@@ -5,6 +5,7 @@
 # checks/ir_map.py LEVEL [RUN], RUN a sign-off folder (build/signoff/LEVEL)
 
 import csv
+import json
 import os
 import re
 import struct
@@ -51,6 +52,24 @@ def fail(message):
 # ----------------------------------------------------------------------
 # Sign-off results
 # ----------------------------------------------------------------------
+# The drops scale with the run's power, taken over its workload window
+def signoff_power(run, level):
+    path = run / "report.json"
+    if not path.is_file():
+        fail(f"{path} is missing")
+    try:
+        report = json.loads(path.read_text())
+    except json.JSONDecodeError as error:
+        fail(f"{path} cannot be read: {error}")
+    if not isinstance(report, dict) or report.get("name") != level:
+        fail(f"{path} is not a sign-off of {level}")
+    figures = report.get("figures")
+    value = figures.get("power_mw") if isinstance(figures, dict) else None
+    if isinstance(value, bool) or not isinstance(value, (int, float)) or not 0 < value < float("inf"):
+        fail(f"{path} gives no figure power_mw above zero")
+    return float(value)
+
+
 # power/instances.tsv: instance, cell, internal_w, switching_w, leakage_w, total_w
 def read_cells(path):
     if not path.is_file():
@@ -268,13 +287,15 @@ def main():
     out = ROOT / "build" / "checks" / "ir_map" / level
     out.mkdir(parents=True, exist_ok=True)
 
+    power_mw = signoff_power(run, level)
     cells = read_cells(run / "power" / "instances.tsv")
     rails = {rail: read_rail(run / "ir" / f"{rail}.voltage.csv", rail, cells) for rail in RAILS}
     die, tiles = None, []
     if level == "agg_cluster":
         die, tiles = read_outlines(run / "layout" / "final.odb", out)
 
-    lines = [f"{level}: static IR drop from {run}, in % of {SUPPLY} V"]
+    lines = [f"{level}: static IR drop from {run}, in % of {SUPPLY} V, at its power_mw of {power_mw:.2f} mW "
+             f"({power_mw * MARGIN:.2f} mW at {MARGIN} times)"]
     tables = []
     for rail, points in rails.items():
         per_instance = {}

@@ -19,11 +19,7 @@ MARGIN  = 1.25
 LIMIT   = 3.0
 TOTAL   = LIMIT / MARGIN
 RAILS   = ("VDD", "VSS")
-
-# Upper end of the cluster estimate (Oriel-AGG design specification,
-# section 9.4), all of it put on the eight tiles, which overstates a tile.
-CLUSTER_MW = 140.0
-TILES      = 8
+TILES   = 8
 
 ROOT     = Path(__file__).resolve().parent.parent
 WORK     = ROOT / "build" / "checks" / "tile_m6_drop"
@@ -127,6 +123,13 @@ def number(text, what):
     if value <= 0:
         fail(f"{what} is {value}, not above zero")
     return value
+
+
+# The whole cluster's power put on its tiles overstates a tile, since
+# the spine and the SRAMs take their share too.
+def tile_power(run):
+    cluster_mw = ir_map.signoff_power(run, "agg_cluster")
+    return cluster_mw / TILES, f"{cluster_mw:.2f} mW of the cluster's sign-off over {TILES} tiles"
 
 
 def arguments(parser):
@@ -332,18 +335,16 @@ def worst_drop(run, rail):
 
 def main():
     parser = argparse.ArgumentParser(description="Tile M6 drop between the cluster's M7 taps")
-    parser.add_argument("power", nargs="?", help="tile power in mW, default the cluster estimate over the tiles")
+    parser.add_argument("power", nargs="?", help="tile power in mW, default the cluster's sign-off power over the tiles")
     arguments(parser)
     args = parser.parse_args()
 
+    # Sign-off results first, so that a missing run fails before the layout is read
     if args.power is None:
-        power_mw = CLUSTER_MW / TILES
-        power_source = f"{CLUSTER_MW:g} mW cluster estimate over {TILES} tiles"
+        power_mw, power_source = tile_power(args.cluster)
     else:
         power_mw = number(args.power, "the tile power")
         power_source = "given"
-
-    # Sign-off results first, so that a missing run fails before the layout is read
     limits = {level: level_limit(level) for level in LEVELS}
     cluster = {rail: worst_drop(args.cluster, rail) for rail in RAILS}
     tile = {rail: worst_drop(args.tile, rail) for rail in RAILS}

@@ -2,6 +2,7 @@
 # test_ir_checks.py  IR drop checks on good and bad sign-off results
 # ----------------------------------------------------------------------
 
+import json
 import shutil
 import subprocess
 import sys
@@ -24,6 +25,9 @@ CLUSTER_LOADS = {f"u_tile{index}": ("agg_tile", 56.9 if index < 4 else 393.1, 45
                                     1.20 - 0.03 * index) for index in range(8)}
 CLUSTER_LOADS["u_distributor.head_q"] = ("DFFHQNx1_ASAP7_75t_R", 225.5, 1.6, 1.10)
 
+# Power over the workload window, as each sign-off's report.json gives it
+POWER_MW = {"agg_tile": 9.3456, "agg_cluster": 147.3523}
+
 
 def volts(rail, drop):
     return SUPPLY * (1 - drop / 100) if rail == "VDD" else SUPPLY * drop / 100
@@ -38,6 +42,12 @@ def write_run(folder, loads):
     rows = [f"{name}\t{cell}\t1e-6\t1e-6\t1e-9\t2e-6\n" for name, (cell, _, _, _) in loads.items()]
     (folder / "power" / "instances.tsv").write_text("instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n"
                                                     + "".join(rows))
+    write_report(folder, POWER_MW[folder.name])
+
+
+def write_report(folder, power):
+    report = {"name": folder.name, "verdict": "FAIL", "figures": {"power_mw": power, "workload_ns": 90.624}}
+    (folder / "report.json").write_text(json.dumps(report))
 
 
 # Tiles as the cluster floorplan places them, each M6 pin strap tapped
@@ -133,6 +143,18 @@ def test_m6_drop_fails_without_layout(tree):
     assert failed(run(tree, "tile_m6_drop.py"), "final.odb is missing")
 
 
+def test_m6_drop_takes_cluster_power(tree):
+    write_report(cluster(tree), 160.0)
+    result = run(tree, "tile_m6_drop.py", "--taps", str(tree / "taps.txt"))
+    assert result.returncode == 0
+    assert "20.00 mW  160.00 mW of the cluster's sign-off over 8 tiles" in result.stdout
+
+
+def test_m6_drop_fails_without_power(tree):
+    (cluster(tree) / "report.json").write_text(json.dumps({"name": "agg_cluster", "figures": {"workload_ns": 90.6}}))
+    assert failed(run(tree, "tile_m6_drop.py", "--taps", str(tree / "taps.txt")), "gives no figure power_mw")
+
+
 def test_m6_drop_fails_on_cut_taps(tree):
     text = (tree / "taps.txt").read_text()
     (tree / "taps.txt").write_text(text[:len(text) // 2])
@@ -172,6 +194,30 @@ def test_ir_total_fails_without_tile_voltage(tree):
     assert failed(run(tree, "ir_total.py", "--taps", str(tree / "taps.txt")), "u_tile2 VDD: no voltage")
 
 
+# A higher window power raises the M6 term at every instance
+def test_ir_total_fails_at_higher_power(tree):
+    write_report(cluster(tree), 2400.0)
+    result = run(tree, "ir_total.py", "--taps", str(tree / "taps.txt"))
+    assert failed(result, "times the power, over 3%")
+    assert "at 300.00 mW a tile" in result.stdout
+
+
+def test_ir_total_fails_without_report(tree):
+    (cluster(tree) / "report.json").unlink()
+    assert failed(run(tree, "ir_total.py", "--taps", str(tree / "taps.txt")), "report.json is missing")
+
+
+def test_ir_total_fails_on_unreadable_report(tree):
+    path = cluster(tree) / "report.json"
+    path.write_text(path.read_text()[:30])
+    assert failed(run(tree, "ir_total.py", "--taps", str(tree / "taps.txt")), "report.json cannot be read")
+
+
+def test_ir_total_fails_on_report_of_other_level(tree):
+    shutil.copy(tile(tree) / "report.json", cluster(tree) / "report.json")
+    assert failed(run(tree, "ir_total.py", "--taps", str(tree / "taps.txt")), "is not a sign-off of agg_cluster")
+
+
 # ----------------------------------------------------------------------
 # ir_map.py
 # ----------------------------------------------------------------------
@@ -182,6 +228,12 @@ def test_ir_map_passes(tree):
     for rail in RAILS:
         assert (out / f"{rail}.png").read_bytes()[:8] == b"\x89PNG\r\n\x1a\n"
     assert "``clkbuf_2_1_0_core_clk``" in (out / "worst.rst").read_text()
+    assert "at its power_mw of 9.35 mW (11.68 mW at 1.25 times)" in result.stdout
+
+
+def test_ir_map_fails_on_power_not_a_number(tree):
+    write_report(tile(tree), "9.35")
+    assert failed(run(tree, "ir_map.py", "agg_tile"), "gives no figure power_mw above zero")
 
 
 def test_ir_map_fails_on_results_of_another_run(tree):
