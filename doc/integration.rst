@@ -74,9 +74,12 @@ input, since their input checks were found with an ideal edge.
 
 ``make activity`` runs the testbench's peak workload on the final netlists of
 both levels with ``core_clk`` at 943 ps and ``fabric_clk`` at 833 ps, and
-writes the toggle counts of every cell's pins to a SAIF file whose scope for
-the cluster is ``handoff_dump/bench/dut``. The run must pass the testbench's
-own checks, and every cell of both netlists must be in the file.
+writes the toggle counts of every cell's pins over the run's steady window to
+a SAIF file whose scope for the cluster is ``handoff_dump/bench/dut``. The
+window runs from ``FIGURE steady_start_ns`` to ``FIGURE steady_end_ns`` as the
+run prints them, and the record beside the file names it. The run must pass
+the testbench's own checks and print the window, and every cell of both
+netlists must be in the file.
 
 3. Outline and orientation
 ==========================
@@ -166,8 +169,11 @@ the simulated power. It is shared between the tile (0.55%, fed at its M6
 pins), the cluster (1.75%, fed at points on the M9 straps under a 16 um
 square at each bump) and the tile's M6 straps between the cluster's M7 taps
 (0.10%). These terms cover the drop from the bump feed points to the cells,
-so the drop in the package and the bumps is the chip's. The power and drop
-of the run of record are listed below.
+so the drop in the package and the bumps is the chip's. Power and drop are
+taken over the steady window of the peak run (``steady_start_ns`` to
+``steady_end_ns``, 96 cycles), not over the whole run with its reset, drain
+and last passes, although run r36 still averaged the whole run. The power
+and drop of the run of record are listed below.
 
 ============================================= ========== ===============
 Figure                                        Value      Run

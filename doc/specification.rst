@@ -835,7 +835,10 @@ spine M6 strap, so the tiles join the grid only through their M6 pins.
 ---------------
 
 The limit of 3% per rail at 1.25 times the peak power is 2.4% at the simulated
-power, since a static drop is proportional to the current. At every tile
+power, since a static drop is proportional to the current. The simulated power
+of both levels is taken over the steady window of the peak workload (section
+5.3), in which all eight tiles merge, so the reset, the drain and the last
+passes do not dilute it. At every tile
 instance the drops of the two levels add, and so does a third term that
 neither level's analysis sees: the drop along the tile's M6 straps between two
 of the cluster's M7 taps. The tile's sign-off feeds the tile at its M6 pins as
@@ -872,8 +875,10 @@ from one side and drops ``i r E^2 / 2``, four times a span of the same length,
 so the tap offset from the strap ends sets the term. Mirroring moves that
 offset, and the worse of the two column orientations sets the term on each
 rail. The M5 straps and the M1 and M2 rails in parallel are left out, so the
-figure is an upper bound. The tile current is taken as 17.5 mW, the upper end
-of the cluster estimate put on the eight tiles, which is about 1.8 times the
+figure is an upper bound. The tile power is taken as the cluster's sign-off
+power, which covers the steady window, divided over the eight tiles. This
+overstates a tile, since the spine and the SRAMs take their share. At the
+140 mW upper end of the cluster estimate it is 17.5 mW, about 1.8 times the
 9.5 mW of the tile's own run (r22).
 
 The taps of run r21 are listed below. The term is an estimate.
@@ -920,8 +925,11 @@ Each SRAM counts 3.5 mW, above its Liberty clock-pin energy of about 2.9 mW
 at 1.06 GHz, which is a typical-only figure. The cluster's power was estimated
 at 120 to 140 mW (about 200 mA at 0.7 V) before the first routed run. The
 peak workload on the netlist of run r21 gave 147.4 mW at the typical corner,
-with each tile counted at the 9.593 mW of its own run (r17). The SRAM figures
-and every IR result that includes them are estimates.
+with each tile counted at the 9.593 mW of its own run (r17). Both figures
+average the whole peak run, while sign-off takes power over the steady window
+of section 5.3 at both levels and ``make activity`` hands over the activity
+of that window. The SRAM figures and every IR result that includes them are
+estimates.
 
 10. Timing budgets
 ==================

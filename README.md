@@ -124,6 +124,12 @@ the run that made it (runs/runs.rst): r36 at commit c380ffd.
 | Static IR drop, per rail | 0.55% tile, 1.75% cluster, 0.10% M6, 3% at 1.25 times | tile 0.299% VDD, 0.225% VSS; cluster 1.215% VDD, 1.163% VSS; worst tile instance 1.972% at 1.25 times (u_tile0 VDD, checks/ir_total.py); estimates | r36 |
 | Power at TT | | tile 9.40 mW; cluster 145.6 mW (estimate) | r36 |
 
+Power and static IR drop are taken over the peak run's steady window
+(`steady_start_ns` to `steady_end_ns`, 96 cycles with all eight tiles
+merging) at both levels, and the handed-over activity covers the same
+window. Run r36 averaged the whole peak run, reset, drain and last passes
+included, so its power and IR figures above are of that basis.
+
 ## Build and test
 
 The tools below are required, as installed on the build machine: the `signoff`
@@ -137,7 +143,7 @@ document check.
 | `make test` | the landing checks: reference model tests, document check, bench, mutants and coverage at both levels, the tile through global placement, the floorplan check and early sign-off at both levels; ends with a pass/fail count |
 | `make place LEVEL=agg_tile` | one stage of the flow (`synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco`, `finish`, `abstract`) for one level; the ECO stage runs three rounds at the tile, each rerouting the block inside its guides, one at the cluster (its reroute converged in runs r30, r31 and r33; `ECO=0` skips it), and then threshold swaps on the routed database, which change no wire, at levels that ask for them swaps for slew and hold, and at the cluster load swaps for slew misses whose driver is already SLVT |
 | `make checks` | the project's own checks: scan shift, reset X, flat timing, clock trees per corner, floorplan and layout figures, IR map with its worst instances, tile M6 drop, IR of each tile instance at 1.25 times the power, cells by kind at each stage, and the tile buffers behind the pass-through ports (the stand-in for sign-off's port buffer item, see Status) |
-| `make activity` | the bench's peak workload on the final netlists of both levels, writing the SAIF activity for power and IR (not committed) |
+| `make activity` | the bench's peak workload on the final netlists of both levels, writing the SAIF activity of its steady window for power and IR, with the window in the record beside it (not committed) |
 | `make handoff RUN_agg_tile=rNN RUN_agg_cluster=rNN` | the hand-off views of both levels in build/handoff (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, activity), each LEF, GDS and Liberty view read back, and a manifest naming run and commit |
 | `python3 flow/lib/signoff_report.py --run ... --commit ...` | writes doc/signoff_report.rst from both levels' sign-off results and the project's checks |
 | `make signoff` | both levels from a clean checkout to GDS, the tile's sign-off on 2 threads beside the cluster's flow, then the cluster's `signoff run` and `make checks`; its run time goes to build/signoff_runtime.txt (5 h 0 min at 13 threads in run r31, 3 h 54 min of it to GDS; runs r32 to r34 were restarted, and run r36 began on r34's tile build, see their records) |
