@@ -241,6 +241,7 @@ module agg_cluster_tb;
     int first_record_cycle [MAX_BATCHES];
     int last_record_cycle  [MAX_BATCHES];
     int batch_records    [MAX_BATCHES];
+    real steady_least    [MAX_BATCHES];
     logic reset_done     [MAX_BATCHES];
 
     // Reset triggers
@@ -269,6 +270,7 @@ module agg_cluster_tb;
             first_record_cycle[batch] = -1;
             last_record_cycle[batch] = -1;
             batch_records[batch] = 0;
+            steady_least[batch] = 0.0;
             reset_done[batch] = 1'b0;
         end
         for (int tile = 0; tile < TILES; tile++) begin
@@ -395,8 +397,10 @@ module agg_cluster_tb;
         int last;
         int cycles;
         int least;
+        real rate;
 
         least = batch_tile_rate(check_batch);
+        steady_least[check_batch] = 0.0;
 
         for (int tile = 0; tile < TILES; tile++) begin
             if (received[tile] < 2 * WINDOW_MARGIN + 1) begin
@@ -410,9 +414,12 @@ module agg_cluster_tb;
             first = WINDOW_MARGIN - 1;
             last = received[tile] - WINDOW_MARGIN;
             cycles = record_cycle[tile][last] - record_cycle[tile][first];
+            rate = real'(last - first) / real'(cycles);
             $display("batch %0d tile %0d: steady window records %0d to %0d, %0d records in %0d cycles, %0.3f a cycle",
-                     check_batch, tile, first, last, last - first, cycles,
-                     real'(last - first) / real'(cycles));
+                     check_batch, tile, first, last, last - first, cycles, rate);
+            if (steady_least[check_batch] == 0.0 || rate < steady_least[check_batch]) begin
+                steady_least[check_batch] = rate;
+            end
             if (100 * (last - first) < least * cycles) begin
                 fail($sformatf("batch %0d tile %0d: steady window at %0d records in %0d cycles, below %0d.%02d a cycle",
                                check_batch, tile, last - first, cycles, least / 100, least % 100));
@@ -874,6 +881,11 @@ module agg_cluster_tb;
             "order": begin
                 $display("FIGURE dual_last_pass_records_per_cycle %0.3f", writeback_rate(0));
                 $display("FIGURE single_last_pass_records_per_cycle %0.3f", writeback_rate(1));
+            end
+            "forecast": begin
+                // Last batch: two runs whose keys share the upper byte
+                $display("FIGURE shared_byte_last_pass_records_per_cycle %0.3f",
+                         steady_least[batch_total - 1]);
             end
             default: ;
         endcase

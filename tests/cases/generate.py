@@ -331,6 +331,31 @@ def model_run_queues(stream):
     return queues
 
 
+# Two runs of 64 records per tile in the last pass at W = F, every key of a
+# tile in one block of 256, so the runs differ only in the lower key byte.
+# Groups 0 to 5 deal out one set of 64 destinations and groups 6 to 11 the
+# other, each group filled to 2F edges with repeats of its own destinations.
+def shared_byte_queues(stream):
+    queues = []
+    for tile in range(model.TILES):
+        block = stream.random.randrange(TILE_SPAN // 256)
+        base = TILE_SPAN * tile + 256 * block
+        keys = stream.random.sample(range(base, base + 256), 128)
+        dests = []
+        for half in (keys[:64], keys[64:]):
+            sizes = [11, 11, 11, 11, 10, 10]
+            stream.random.shuffle(sizes)
+            position = 0
+            for size in sizes:
+                group = half[position:position + size]
+                position += size
+                group += stream.random.choices(group, k=2 * model.F - size)
+                stream.random.shuffle(group)
+                dests += group
+        queues.append(dests)
+    return queues
+
+
 def run_backpressure():
     stream = Stream(14)
     stream.balanced(24, combine=False)
@@ -362,6 +387,12 @@ def run_forecast():
     # window: the cycle model's floor over seeds 1 to 8
     stream.config(0x08, 0x32)
     stream.packed(model_run_queues(stream))
+    stream.flush(tile_rate(0.95, steady=True))
+
+    # The same floor on two runs whose keys share the upper byte, at the
+    # reset value of PASS_CTRL. The bench reports this batch's worst tile.
+    stream.config(0x08, 0x36)
+    stream.packed(shared_byte_queues(stream))
     stream.flush(tile_rate(0.95, steady=True))
     return stream
 
