@@ -12,6 +12,8 @@ from pathlib import Path
 
 RESET_CYCLES = 16
 IDLE_CYCLES  = 50
+MAX_CYCLES   = 6000
+BATCHES_AFTER_CORE = 2
 TIMEOUT      = int(os.environ.get("RESET_TIMEOUT", "600"))
 
 ROOT   = Path(__file__).resolve().parent.parent
@@ -42,6 +44,26 @@ def rvt_copy(netlist, name):
     copy = WORK / f"{name}.v"
     copy.write_text(text)
     return copy
+
+
+# Each batch reaches a middle and a last pass by its size, so the run must
+# finish one before the core reset and the asked number after it.
+def traffic_errors(events):
+    errors = []
+    for name in ("fabric_reset", "core_reset"):
+        if len(events.get(name, [])) != 1:
+            errors.append(f"{name}: {len(events.get(name, []))} events, one expected")
+    if errors:
+        return errors
+    core = events["core_reset"][0]
+    ends = events.get("end_beat", [])
+    before = [cycle for cycle in ends if cycle < core]
+    after = [cycle for cycle in ends if cycle > core]
+    if not before:
+        errors.append(f"no batch ended ahead of the core reset: end beats at {ends}")
+    if len(after) < BATCHES_AFTER_CORE:
+        errors.append(f"{len(after)} batches ended after the core reset, {BATCHES_AFTER_CORE} expected")
+    return errors
 
 
 def main():
@@ -80,7 +102,8 @@ def main():
     image = WORK / f"{level}.vvp"
     command = ["iverilog", "-g2012", "-o", str(image), "-s", "reset_x_tb", *defines,
                f"-Preset_x_tb.RESET_CYCLES={RESET_CYCLES}", f"-Preset_x_tb.IDLE_CYCLES={IDLE_CYCLES}",
-               f"-Preset_x_tb.FIRST_CYCLE={first}",
+               f"-Preset_x_tb.FIRST_CYCLE={first}", f"-Preset_x_tb.MAX_CYCLES={MAX_CYCLES}",
+               f"-Preset_x_tb.BATCHES_AFTER_CORE={BATCHES_AFTER_CORE}",
                *[str(source) for source in sources]]
     try:
         build = subprocess.run(command, capture_output=True, text=True, timeout=TIMEOUT)
@@ -107,6 +130,9 @@ def main():
     # ------------------------------------------------------------------
     seen = {}
     unknown = {}
+    data_unknown = []
+    data_lines = 0
+    events = {}
     finished = None
     for line in run.stdout.splitlines():
         value = re.fullmatch(r"value (\d+) (\S+) ([01xz]+)", line)
@@ -116,6 +142,16 @@ def main():
             if re.search(r"[xz]", bits):
                 unknown.setdefault(name, []).append((cycle, bits))
             continue
+        data = re.fullmatch(r"data (\d+) wb_data ([01xz]+)", line)
+        if data:
+            data_lines += 1
+            if re.search(r"[xz]", data.group(2)):
+                data_unknown.append(int(data.group(1)))
+            continue
+        event = re.fullmatch(r"event (\d+) (\w+).*", line)
+        if event:
+            events.setdefault(event.group(2), []).append(int(event.group(1)))
+            continue
         done = re.fullmatch(r"finished (\d+)", line)
         if done:
             finished = int(done.group(1))
@@ -124,10 +160,20 @@ def main():
             continue
         fail(f"unparsed line: {line}")
 
-    cycles = set(range(first, RESET_CYCLES + IDLE_CYCLES + 1))
     errors = []
-    if finished != RESET_CYCLES + IDLE_CYCLES:
-        errors.append(f"simulation ended after {finished} cycles")
+    if level == "agg_tile":
+        last = RESET_CYCLES + IDLE_CYCLES
+        if finished != last:
+            errors.append(f"simulation ended after {finished} cycles")
+    else:
+        last = finished or 0
+        if last >= MAX_CYCLES:
+            errors.append(f"traffic still running after {MAX_CYCLES} cycles")
+        errors += traffic_errors(events)
+        if data_unknown:
+            errors.append(f"wb_data: unknown in {len(data_unknown)} of {data_lines} cycles with wb_valid 1, "
+                          f"first cycle {data_unknown[0]}")
+    cycles = set(range(first, last + 1))
     if set(seen) != expected:
         errors.append(f"outputs missing {sorted(expected - set(seen))}, unexpected {sorted(set(seen) - expected)}")
     for name in sorted(seen):
@@ -138,13 +184,20 @@ def main():
         phase = "in reset" if cycle <= RESET_CYCLES else "after release"
         errors.append(f"{name}: unknown in {len(hits)} cycles, first cycle {cycle} ({phase}) as {bits}")
 
-    print(f"outputs {len(seen)}, cycles {min(cycles)} to {max(cycles)}, "
-          f"core reset released after cycle {RESET_CYCLES}")
+    print(f"outputs {len(seen)}, cycles {first} to {last}, core reset released after cycle {RESET_CYCLES}")
+    if level == "agg_cluster":
+        print(f"traffic from cycle {RESET_CYCLES + IDLE_CYCLES}: fabric reset at {events.get('fabric_reset')}, "
+              f"core reset at {events.get('core_reset')}, end beats at {events.get('end_beat')}, "
+              f"wb_data read in {data_lines} cycles")
     for error in errors:
         print(f"FAIL  {error}")
     if errors:
         sys.exit(1)
-    print(f"PASS  {level}: every control output known from reset edge {first} to {IDLE_CYCLES} cycles after release")
+    if level == "agg_tile":
+        print(f"PASS  {level}: every control output known from reset edge {first} to {IDLE_CYCLES} cycles after release")
+    else:
+        print(f"PASS  {level}: every control output known from reset edge {first} to cycle {last}, "
+              f"through {len(events['end_beat'])} batches, a fabric and a core reset in traffic")
 
 
 if __name__ == "__main__":
