@@ -180,10 +180,10 @@ A leaf therefore takes at most two records in seven cycles on demand alone.
 ``rfd_data`` is the SRAM's read data without a register. ``rfd_valid``,
 ``rfd_kind`` and ``rfd_leaf`` come from flops that are loaded with the read,
 so they are valid in the same cycle as the data. The spill controller's
-last-key register for the leaf loads the upper 8 bits of the key from the same
-read data. The path from the macro through the channel to the tile's input
-register rests on the macro's typical-only timing (218 ps clock to output), so
-the loop's timing is an estimate until the cluster is timed with derates.
+last-key register for the leaf loads the 16-bit key from the same read data.
+The path from the macro through the channel to the tile's input register rests
+on the macro's typical-only timing (218 ps clock to output), so the loop's
+timing is an estimate until the cluster is timed with derates.
 
 3.4 Result path
 ---------------
@@ -278,10 +278,11 @@ one SRAM access, chosen in the order below.
    read that waits for it gets the next cycle, because ``spl_ready`` is then 0
    for one cycle, so the two alternate and neither starves.
 
-The forecast compares only the upper 8 bits of each leaf's last fetched key,
-and a tie goes to the lowest leaf. A run is exhausted once its last word has
-been read. After the final refill
-of a pass the controller sends the pass end (``rfd_kind`` 2).
+The forecast compares the whole 16-bit last fetched key of each leaf, and a
+tie goes to the lowest leaf. The last-key registers are cleared in reset, so
+a leaf that has not been fetched since power-up ranks with a known key. A run
+is exhausted once its last word has been read. After the final refill of a
+pass the controller sends the pass end (``rfd_kind`` 2).
 
 4.5 Flush and end of pass
 -------------------------
@@ -445,13 +446,14 @@ the same measurement as either model column.
 
 ``N`` = 2 is the smallest node depth at which a node emits every cycle with
 registered occupancy. ``S`` = 8 keeps the last pass of two long runs near one
-record a cycle. In the steady window the cycle model gives 0.95 to 1.00
-records a cycle over seeds 1 to 8 (1.00 with seed 1, listed below), and the
-RTL gives 0.96 to 1.00 on the same eight key sets (testbench run
-``forecast``, 0.99 on the seed-1 keys), because the read-ahead ranks runs on
-the upper 8 key bits only and gives ties to the lowest leaf, so the staging
-can fill with one leaf's records while another leaf runs dry. The testbench
-holds every tile to at least 0.95 records a cycle in that window. The other
+record a cycle. In the steady window the cycle model gives 1.00 records a
+cycle over seeds 1 to 8, and the RTL gives 0.96 to 0.99 on the same eight key
+sets at ``W`` = 2 (testbench run ``forecast``, 0.99 on the seed-1
+keys). The testbench holds every tile to at least 0.95 records a cycle in
+that window. The same run holds that floor on a last pass at ``W`` = 6 of two
+runs of 64 records whose keys share their upper byte, where the RTL gives
+0.97 in the worst tile. On the RTL that ranked on the upper key byte alone
+(commit 4497a8f), the worst tile gave 0.59 and the run failed. The other
 alternatives below were run with the options of the same command, with seed
 1.
 
@@ -461,7 +463,7 @@ Options                Peak steady  Random keys, pass 0 Last pass of 2 runs,
 ====================== ============ =================== =========================
 (chosen sizes)         16.00        7.36                1.00
 ``--node-depth 1``     8.98         3.77                0.50
-``--staging 4``        16.00        7.36                0.81
+``--staging 4``        16.00        7.36                0.89
 ====================== ============ =================== =========================
 
 The first two columns are edges a cycle and the last is records a cycle.
@@ -480,7 +482,7 @@ Workload                                                        Whole   Steady
 peak workload, steady window, edges a cycle                             16.00
 peak workload, whole batch, edges a cycle                       2.05
 peak workload, whole batch, ``FORECAST`` = 0, edges a cycle     1.47
-peak workload, whole batch, ``DUAL`` = 0, edges a cycle         1.28
+peak workload, whole batch, ``DUAL`` = 0, edges a cycle         1.29
 peak workload, consecutive SRAM write cycles in pass 0          126
 random beats, distributor alone, edges a cycle                          8.30
 random beats with random keys, pass 0, edges a cycle                    7.36
@@ -488,8 +490,8 @@ pass 0 of one tile, random keys, edges a cycle                          1.00
 middle pass, 42 runs of 3, ``FORECAST`` = 1, records a cycle    0.50
 middle pass, 42 runs of 3, ``FORECAST`` = 0, records a cycle    0.48
 middle pass, 21 runs of 6, ``FORECAST`` = 1, records a cycle    0.50
-middle pass, 21 runs of 6, ``FORECAST`` = 0, records a cycle    0.49
-last pass, 6 runs of 21, ``FORECAST`` = 1, records a cycle      0.85    0.98
+middle pass, 21 runs of 6, ``FORECAST`` = 0, records a cycle    0.48
+last pass, 6 runs of 21, ``FORECAST`` = 1, records a cycle      0.86    1.00
 last pass, 6 runs of 21, ``FORECAST`` = 0, records a cycle      0.67    0.71
 last pass, 2 runs of 64, ``FORECAST`` = 1, records a cycle      0.88    1.00
 last pass, 2 runs of 64, ``FORECAST`` = 0, records a cycle      0.34    0.35
@@ -1084,10 +1086,13 @@ distributor's ``ready_q`` and ``ready_entry`` flops missed setup by 24.0 ps at
 SS (review case T1). ``edge_ready`` now stays 0 one cycle longer after an end
 beat, so a batch that waits behind a FLUSH starts one cycle later.
 
-Four mutants of the sign-off's draw survive the benches, and none shows at a
+Five mutants of the sign-off's draw survive the benches, and none shows at a
 port. The draw follows the RTL, so the cluster's numbers moved with the reset
-copies of section 6 (cluster 8 and 29 before them). They are listed below with
-the reason.
+copies of section 6 (cluster 8 and 29 before them) and again with the
+whole-key ranking of section 4.4, after which cluster 27 makes the change of
+the former 28 and cluster 30 is new. The tile's draw was not run again after
+that change, which touches no tile file. They are listed below with the
+reason.
 
 ========== ===================================================================
 Mutant     Reason it survives
@@ -1106,7 +1111,7 @@ cluster 9  One clock gate in tile 0's node 1 is held open, so its register
            empty head's value is never marked valid, so only power changes.
            The specification states gating only for reset, which the mutant
            keeps.
-cluster 28 Bit 3 is lost when spill controller 0 updates its count of
+cluster 27 Bit 3 is lost when spill controller 0 updates its count of
            entries outstanding for leaf 2, so a count of 8 or more is taken
            as 8 less and the leaf gets demand reads early. The count is right
            again once the true count falls below 8. Only the middle_pass run
@@ -1124,4 +1129,15 @@ cluster 28 Bit 3 is lost when spill controller 0 updates its count of
            netlist. No other input stream was tried, so whether one can
            push the leaf past the credit rule is not settled. The mutant
            entered the draw with the naming of the ranking block.
+cluster 30 Spill controller 4's write guard ignores bit 8 of its count of
+           unread words, so ``spl_ready`` rises again one cycle after the
+           count reaches 256 without waiting for the end token. The count
+           reaches 256 only in a middle pass at the record bound that writes
+           one word for each input word, as in the peak workload. A record
+           offered at that count would stall the design for good, so the
+           mutant can differ only in when it takes the end token, and only
+           when the token comes later than the cycle after the last record.
+           All twelve runs printed the same lines with and without the
+           mutant. The cycle of the end token at the tile pins was not
+           traced.
 ========== ===================================================================
