@@ -12,7 +12,7 @@ Oriel-AGG design review
 The design was reviewed against its requirements before design work, for
 ordinary operation, limits, errors, mode changes and budgets (cases O, R and
 B). Cases L1 to L14 came up in later changes to the architecture, cases C1 to
-C3 in a review of the first routed runs ahead of closure, cases C4 to C29 in
+C3 in a review of the first routed runs ahead of closure, cases C4 to C33 in
 the closure runs, and cases T1 to T6 in a review of the near-square outline
 trial (run r24) against the requirements and this specification, and are kept
 in the same form. Each finding is listed below with its failing case, its
@@ -629,6 +629,42 @@ the checks of the reference and cycle models.
      - low
      - None yet; listed as a miss of the flat timing check.
      - run r36
+   * - C30
+     - The read-ahead ranked leaves on the upper 8 bits of their last
+       keys with ties to the lowest leaf, so two runs that share their
+       upper byte tied at every compare and the staging filled with leaf
+       0's records: the last pass of two runs of 64 gave 0.56 to 0.61
+       records a cycle against the floor of 0.95.
+     - high
+     - The ranking compares the whole 16-bit key (section 4.4).
+     - bench run ``forecast`` (worst tile 0.970; 0.591 before the fix)
+   * - C31
+     - The last-key registers had no reset and the ranking read a leaf's
+       key before its first load, so in four-state simulation of the
+       netlist ``edge_ready`` and ``wb_valid`` went unknown once a later
+       pass began; the reset check idled after reset and never got there.
+     - medium
+     - The last-key registers are cleared in reset (section 6). The reset
+       check runs batches through middle and last passes with a fabric and
+       a core reset in the traffic.
+     - the reset X check (fails before the fix)
+   * - C32
+     - Both modes held ``scan_en`` by case analysis at both levels, so no
+       path from it to a scan flop or clock gate was timed in a signed-off
+       mode while the integration notes gave it a budget.
+     - medium
+     - The shift mode leaves it free at both levels and the tile's views
+       carry its checks; the flow repairs its hold (integration notes,
+       section 7).
+     - run r37
+   * - C33
+     - Power and IR were averaged over the whole peak run, reset, drain
+       and two-tile last passes included, rather than over the peak
+       window that the IR limit is set on.
+     - high
+     - Power, IR and the handed-over activity are taken over the peak
+       run's steady window at both levels.
+     - run r37
    * - T1
      - The edge stream enters the south edge and the writeback leaves the north
        edge (requirement 7), and the specification holds the edge stream and
