@@ -597,9 +597,11 @@ the checks of the reference and cycle models.
        limit, which the cluster's repair meets and its sign-off checks
        (specification, section 10). On run r34's placement, repair met it
        on every tile pin with 585 buffers. In run r36 the ECO round's
-       repair left two pins over it (162.6 and 154.8 ps), which stay open
-       under a pending row; why that repair left them was not traced.
-     - run r36 (flat setup +2.8 ps at SS; two pins open)
+       repair left two pins over it (162.6 and 154.8 ps). The ECO round
+       now buffers tile pins over 135 ps ahead of its repair; in run r37 it
+       buffered two, and the repair's own buffering then left two others
+       over (174.8 and 152.1 ps), open under pending rows.
+     - runs r36 and r37 (flat setup +5.1 ps at SS; two pins open)
    * - C27
      - The views carry the latest clock-to-output arc of each pin, 300 ps
        at FF for tile 1's ``rfq_pop[1]``, whose earliest flat path takes
@@ -618,8 +620,9 @@ the checks of the reference and cycle models.
        ``batch_done``'s register ended 48.05 ps after the mean at SS
        against the 47.15 ps port window.
      - low
-     - None yet. The next fix buffers remote pins before that rule.
-     - run r36 (open under a pending row)
+     - The clock tree stage buffers remote pins before that rule, and a
+       late register moves up with its remote buffer.
+     - run r37 (core port skew 20.8 ps at SS)
    * - C29
      - Flat timing counts a fabric input's delay from a tile fabric
        register's early clock arrival and the capturing register's clock
@@ -627,8 +630,9 @@ the checks of the reference and cycle models.
        two, so ``fbus_l_in[131]`` into tile 3 read -3.1 ps of hold at FF
        in run r36 (+1.5 ps in run r34) with 41.6 ps of data cells.
      - low
-     - None yet; listed as a miss of the flat timing check.
-     - run r36
+     - The tile's fabric inputs keep 10 ps of hold margin (minimum input
+       delay -10 ps).
+     - run r37 (flat hold +1.6 ps at FF)
    * - C30
      - The read-ahead ranked leaves on the upper 8 bits of their last
        keys with ties to the lowest leaf, so two runs that share their
@@ -656,15 +660,17 @@ the checks of the reference and cycle models.
      - The shift mode leaves it free at both levels and the tile's views
        carry its checks; the flow repairs its hold (integration notes,
        section 7).
-     - run r37
+     - run r37 (shift setup +1,734 ps at the tile, +4,721 ps at the
+       cluster)
    * - C33
      - Power and IR were averaged over the whole peak run, reset, drain
        and two-tile last passes included, rather than over the peak
        window that the IR limit is set on.
      - high
      - Power, IR and the handed-over activity are taken over the peak
-       run's steady window at both levels.
-     - run r37
+       run's steady window at both levels. The cluster's drop then reads
+       2.818% against its 1.75%, open under pending rows.
+     - run r37 (open)
    * - T1
      - The edge stream enters the south edge and the writeback leaves the north
        edge (requirement 7), and the specification holds the edge stream and
@@ -829,6 +835,8 @@ run r33                                    C18, C19, C20
 run r34                                    C21, C23
 run r35                                    C23, C24
 run r36                                    C23, C25 to C29
+run r37                                    C26, C28, C29, C32, C33
+bench run forecast, the reset X check      C30, C31
 the pass-through buffer check              C22
 the fabric register step on r31            C16
 ========================================== ==========================================

@@ -20,13 +20,11 @@ interface datasheet and are not repeated here.
 
 These notes give what the chip needs to place, supply, clock, reset, test
 and configure the cluster. Figures that are measured on the layout are
-taken from run r36 at both levels, the run of record (its run record and
+taken from run r37 at both levels, the run of record (its run record and
 the IR and timing report give the rest). The hand-off views of record were
 built from run r34 by ``make handoff RUN_agg_tile=r34 RUN_agg_cluster=r34``,
-and the manifest names that run. On r36 the same target stopped at the
-read-back of the cluster's TT view, which times ``wb_ready`` into
-``batch_done``'s register with 14.4 ps less slack than the sign-off (5 ps
-allowed); r36's views are not handed over.
+and the manifest names that run. ``make handoff`` was not run on r37, whose
+cluster is not signed off.
 
 2. Hand-off views
 =================
@@ -172,16 +170,16 @@ square at each bump) and the tile's M6 straps between the cluster's M7 taps
 so the drop in the package and the bumps is the chip's. Power and drop are
 taken over the steady window of the peak run (``steady_start_ns`` to
 ``steady_end_ns``, 96 cycles), not over the whole run with its reset, drain
-and last passes, although run r36 still averaged the whole run. The power
-and drop of the run of record are listed below.
+and last passes. The power and drop of the run of record are listed below.
+Both drops are over the 3% limit, an open item of the cluster's grid.
 
 ============================================= ========== ===============
 Figure                                        Value      Run
 ============================================= ========== ===============
-peak-workload power at TT                     145.6 mW   r36
-IR drop at 1.25 times the power, VDD, worst   1.972%     r36
+peak-window power at TT                       268.3 mW   r37
+IR drop at 1.25 times the power, VDD, worst   4.183%     r37
 tile instance, all three terms
-IR drop at 1.25 times the power, VSS, worst   1.814%     r36
+IR drop at 1.25 times the power, VSS, worst   4.021%     r37
 tile instance, all three terms
 ============================================= ========== ===============
 
@@ -215,8 +213,8 @@ balanced to the tiles' pass-through registers.
 ============================================== ========= ========= ========= =============
 Latency from the cluster pin                   SS        TT        FF        Run
 ============================================== ========= ========= ========= =============
-``core_clk``, mean of the cluster's registers  538.3 ps  411.1 ps  341.9 ps  r36
-``fabric_clk``, the cluster's fabric register  375.4 ps  300.0 ps  259.9 ps  r36
+``core_clk``, mean of the cluster's registers  568.0 ps  426.8 ps  346.2 ps  r37
+``fabric_clk``, the cluster's fabric register  375.9 ps  300.7 ps  260.5 ps  r37
 ============================================== ========= ========= ========= =============
 
 Each port budget is the time outside the cluster in the functional mode,
@@ -293,9 +291,9 @@ listed below.
 ==================================== ============= ===============
 Chains                               Flops         Run
 ==================================== ============= ===============
-each tile, chains 0 to 4             5,899         r36
-spine, chains 40 to 43               8,510         r36
-all 44 chains                        55,703        r36
+each tile, chains 0 to 4             5,899         r37
+spine, chains 40 to 43               8,894         r37
+all 44 chains                        56,087        r37
 ==================================== ============= ===============
 
 The cluster's fabric reset register lengthens tile 0's fabric chain by one

@@ -59,6 +59,8 @@ r34    agg_cluster  signoff   2e13194 5.1        0.0       9.8 / 0.2   0        
 r35    agg_cluster  signoff   8e7d2ec 5.8        0.0       8.7 / 2.1   0        0     10,499.9    66,879
 r36    agg_tile     signoff   c380ffd 5.2        0.0       29.6 / 8.9  0        0     5,105.9     32,345
 r36    agg_cluster  signoff   c380ffd 5.0        0.0       9.8 / 1.1   0        0     10,587.4    67,323
+r37    agg_tile     signoff   d6c19e8 11.7       0.0       19.9 / 3.2  0        0     5,105.1     32,363
+r37    agg_cluster  signoff   d6c19e8 5.1        0.0       15.8 / 4.3  0        0     11,116.1    71,643
 ====== ============ ========= ======= ========== ========= =========== ======== ===== =========== =========
 
 Run r03 is a synthesis-only count of the top's own logic (tiles as black boxes,
@@ -120,6 +122,9 @@ Run r36 is ``make signoff`` of both levels with the flow of commit c380ffd
 on r34's tile build (the same tile files, which a rebuild from an empty
 folder at commit 25b2fbe reproduced), so that make wrote the tile's views
 again and built the cluster from synthesis; its figures are sign-off's.
+Run r37 is ``make signoff`` of both levels from an empty build folder with
+the flow of commit d6c19e8 (the tile built by the same recipe just before),
+with power and IR over the peak window; its figures are sign-off's.
 
 2. Records
 ==========
@@ -158,4 +163,5 @@ r32      r32-clean-signoff.rst              tile signed off, trunk repeaters kep
 r33      r33-clean-signoff.rst              spine at 0.45 and clock cells off the SRAMs' rail ends kept, cluster open on one clock pin's slew
 r34, r35 r34-clean-signoff.rst              clock copies on leaf nets only and remote pins buffered kept, ECO clock pin buffer taken out
 r36      r36-clean-signoff.rst              upper-net registers delayed alone, late leaves moved up, view input limit and early arc derate kept
+r37      r37-clean-signoff.rst              whole-key ranking, scan enable timed, peak-window power kept; tile pins and grid to the tiles open
 ======== ================================== ==============================================
