@@ -104,7 +104,7 @@ the run that made it (runs/runs.rst): r37 at commit d6c19e8.
 | Tile aspect | near square | 1.29 (open; near-square trial placed 48.6 ps worse) | r23, r24 |
 | Placed instances | about 215,000 | tile 32,363, cluster 71,643, 330,547 in all (open) | r37 |
 | Top-level cells (synthesis) | at most 45,000 | 44,073 logic cells (sign-off size check) | r37 |
-| SLVT share | at most 32% | tile 6.7%, cluster 14.6% (flow count) | r37 |
+| SLVT share | at most 32% | tile 6.7%, cluster 14.5%, flat 8.4% (layout figures check) | r37 |
 | Line and branch coverage | 90% | 100% and 100% at both levels | bench |
 | Mutants | 85% of 30, 70% of 20 control | tile 29 of 30 (1 proved equivalent) and 18 of 20; cluster 27 of 30 (1 proved equivalent) and 20 of 20 | r37 |
 | Static IR drop, per rail | 0.55% tile, 1.75% cluster, 0.10% M6, 3% at 1.25 times | tile 0.406% VDD, 0.396% VSS; cluster 2.818% VDD, 2.701% VSS (open); worst tile instance 4.183% at 1.25 times (u_tile0 VDD, checks/ir_total.py, open); estimates | r37 |
