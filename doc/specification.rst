@@ -932,10 +932,11 @@ at 1.06 GHz, which is a typical-only figure. The cluster's power was estimated
 at 120 to 140 mW (about 200 mA at 0.7 V) before the first routed run. The
 peak workload on the netlist of run r21 gave 147.4 mW at the typical corner,
 with each tile counted at the 9.593 mW of its own run (r17). Both figures
-average the whole peak run, while sign-off takes power over the steady window
-of section 5.3 at both levels and ``make activity`` hands over the activity
-of that window. The SRAM figures and every IR result that includes them are
-estimates.
+average the whole peak run. Sign-off takes power over the steady window of
+section 5.3 at both levels, and ``make activity`` hands over the activity of
+that window: run r37 gave 21.93 mW for the tile and 268.3 mW for the
+cluster, with each tile counted at its own window power. The SRAM figures
+and every IR result that includes them are estimates.
 
 10. Timing budgets
 ==================
