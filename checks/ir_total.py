@@ -33,7 +33,7 @@ def main():
     # ------------------------------------------------------------------
     # M6 term at each instance's taps
     # ------------------------------------------------------------------
-    power_mw, power_source = m6.tile_power(args.cluster)
+    power_mw, power_source = m6.tile_power(args.tile)
     model = m6.strap_model(power_mw, power_source)
     source, drops, _ = m6.tap_drops(model, args)
 
@@ -46,7 +46,7 @@ def main():
         f"  tile     {args.tile}, its own worst drop "
         f"({tile['VDD'][0]} on VDD, {tile['VSS'][0]} on VSS)",
         f"  M6       {source}, between the instance's own M7 taps at {power_mw:.2f} mW a tile",
-        f"  power    {power_source}, power_mw of {args.cluster / 'report.json'}",
+        f"  power    {power_source}",
         "",
         f"  {'instance':<10} {'orient':<6} {'rail':<5} {'cluster':>8} {'M6':>8} {'tile':>8} {'total':>8} "
         f"{'x' + str(m6.MARGIN):>8} {'margin':>8}",

@@ -125,11 +125,11 @@ def number(text, what):
     return value
 
 
-# The whole cluster's power put on its tiles overstates a tile, since
-# the spine and the SRAMs take their share too.
+# The tile's own sign-off power over the workload window, which the
+# cluster's sign-off also puts on each tile instance.
 def tile_power(run):
-    cluster_mw = ir_map.signoff_power(run, "agg_cluster")
-    return cluster_mw / TILES, f"{cluster_mw:.2f} mW of the cluster's sign-off over {TILES} tiles"
+    tile_mw = ir_map.signoff_power(run, "agg_tile")
+    return tile_mw, f"power_mw of the tile's sign-off, {run / 'report.json'}"
 
 
 def arguments(parser):
@@ -335,13 +335,13 @@ def worst_drop(run, rail):
 
 def main():
     parser = argparse.ArgumentParser(description="Tile M6 drop between the cluster's M7 taps")
-    parser.add_argument("power", nargs="?", help="tile power in mW, default the cluster's sign-off power over the tiles")
+    parser.add_argument("power", nargs="?", help="tile power in mW, default the tile's sign-off power")
     arguments(parser)
     args = parser.parse_args()
 
     # Sign-off results first, so that a missing run fails before the layout is read
     if args.power is None:
-        power_mw, power_source = tile_power(args.cluster)
+        power_mw, power_source = tile_power(args.tile)
     else:
         power_mw = number(args.power, "the tile power")
         power_source = "given"

@@ -143,15 +143,15 @@ def test_m6_drop_fails_without_layout(tree):
     assert failed(run(tree, "tile_m6_drop.py"), "final.odb is missing")
 
 
-def test_m6_drop_takes_cluster_power(tree):
-    write_report(cluster(tree), 160.0)
+def test_m6_drop_takes_tile_power(tree):
+    write_report(tile(tree), 20.0)
     result = run(tree, "tile_m6_drop.py", "--taps", str(tree / "taps.txt"))
     assert result.returncode == 0
-    assert "20.00 mW  160.00 mW of the cluster's sign-off over 8 tiles" in result.stdout
+    assert "20.00 mW  power_mw of the tile's sign-off" in result.stdout
 
 
 def test_m6_drop_fails_without_power(tree):
-    (cluster(tree) / "report.json").write_text(json.dumps({"name": "agg_cluster", "figures": {"workload_ns": 90.6}}))
+    (tile(tree) / "report.json").write_text(json.dumps({"name": "agg_tile", "figures": {"workload_ns": 90.6}}))
     assert failed(run(tree, "tile_m6_drop.py", "--taps", str(tree / "taps.txt")), "gives no figure power_mw")
 
 
@@ -196,26 +196,26 @@ def test_ir_total_fails_without_tile_voltage(tree):
 
 # A higher window power raises the M6 term at every instance
 def test_ir_total_fails_at_higher_power(tree):
-    write_report(cluster(tree), 2400.0)
+    write_report(tile(tree), 300.0)
     result = run(tree, "ir_total.py", "--taps", str(tree / "taps.txt"))
     assert failed(result, "times the power, over 3%")
     assert "at 300.00 mW a tile" in result.stdout
 
 
 def test_ir_total_fails_without_report(tree):
-    (cluster(tree) / "report.json").unlink()
+    (tile(tree) / "report.json").unlink()
     assert failed(run(tree, "ir_total.py", "--taps", str(tree / "taps.txt")), "report.json is missing")
 
 
 def test_ir_total_fails_on_unreadable_report(tree):
-    path = cluster(tree) / "report.json"
+    path = tile(tree) / "report.json"
     path.write_text(path.read_text()[:30])
     assert failed(run(tree, "ir_total.py", "--taps", str(tree / "taps.txt")), "report.json cannot be read")
 
 
 def test_ir_total_fails_on_report_of_other_level(tree):
-    shutil.copy(tile(tree) / "report.json", cluster(tree) / "report.json")
-    assert failed(run(tree, "ir_total.py", "--taps", str(tree / "taps.txt")), "is not a sign-off of agg_cluster")
+    shutil.copy(cluster(tree) / "report.json", tile(tree) / "report.json")
+    assert failed(run(tree, "ir_total.py", "--taps", str(tree / "taps.txt")), "is not a sign-off of agg_tile")
 
 
 # ----------------------------------------------------------------------

@@ -134,44 +134,111 @@ puts [format "fabric register after the ECO: %d delay cells, %s" [llength [chain
 # ----------------------------------------------------------------------
 # Tile input pins near the views' limit
 # ----------------------------------------------------------------------
-# The round's repair_design left two tile inputs over the views' 150 ps
-# limit (u_tile7/scan_in[2] at 167.7 ps and u_tile3/ing_data[111] at
-# 154.8 ps on the routed extraction, run r36), each the far end of a
-# two-pin net from a repair buffer. A tile input over tile_pin_slew gets a
-# buffer just outside the tile, so that the long wire ends at the
-# buffer's input, whose limit is the library's.
-set tile_pin_slew 135.0                                 ;# ps
+# The views limit a tile input's transition to 150 ps. A tile input over
+# tile_pin_slew gets a buffer two microns outside the tile edge nearest
+# the pin, so that the long wire ends at the buffer's input, whose limit
+# is the library's. The step runs twice in the round:
+#  - ahead of the repair, on the extracted parasitics. In run r36 the
+#    round's repair left u_tile7/scan_in[2] at 167.7 ps and
+#    u_tile3/ing_data[111] at 154.8 ps, each the far end of a two-pin net
+#    from a repair buffer.
+#  - once the round's last repair is done. In run r37 the first pass
+#    alone left u_tile3/ing_data[44] at 174.8 ps and u_tile7/ing_data[33]
+#    at 152.1 ps: the repair had split their nets with BUFx2 cells 100 um
+#    and 67 um from the pins, after the first pass had run. A net that the
+#    repair gave a new driver has only the estimate, which read 135.5 ps
+#    for the first of these against 174.8 ps extracted (and as little as
+#    0.59 times the extraction at other tile inputs of run r37), so such a
+#    pin is also buffered when its new driver stands over
+#    tile_pin_reach um away.
+set tile_pin_slew  120.0                                ;# ps, the views' 150 ps less 20%
+set tile_pin_reach 40.0                                 ;# um, Manhattan, new driver to pin
 set tile_pin_buffers 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "agg_tile"} continue
-    set box [$inst getBBox]
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isDoNotTouch]} continue
-        set name [$inst getName]/[[$iterm getMTerm] getName]
-        if {[string match *_clk [[$iterm getMTerm] getName]]} continue
-        set slew [get_property [get_pins $name] slew_max]
-        if {$slew eq "" || $slew <= $tile_pin_slew} continue
 
-        # Two microns out from the tile edge nearest the pin
-        lassign [$iterm getAvgXY] found x y
-        set margins [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
-                          [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
-        set side [lsearch -exact $margins [tcl::mathfunc::min {*}$margins]]
-        set micron [expr {double([$block getDbUnitsPerMicron])}]
-        set out [expr {2.0 * $micron}]
-        switch -- $side {
-            0 { set x [expr {[$box xMin] - $out}] }
-            1 { set x [expr {[$box xMax] + $out}] }
-            2 { set y [expr {[$box yMin] - $out}] }
-            3 { set y [expr {[$box yMax] + $out}] }
+# Tile input pins with their nets' drivers: {pin_name iterm driver_iterm}
+proc tile_input_pins {} {
+    set block [ord::get_db_block]
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "agg_tile"} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isDoNotTouch]} continue
+            if {[string match *_clk [[$iterm getMTerm] getName]]} continue
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} { set driver $other }
+            }
+            lappend pins [list [$inst getName]/[[$iterm getMTerm] getName] $iterm $driver]
         }
-        incr tile_pin_buffers
-        insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $name] \
-            -location [list [expr {$x / $micron}] [expr {$y / $micron}]] \
-            -buffer_name tile_pin_buffer$tile_pin_buffers -net_name tile_pin_net$tile_pin_buffers
-        puts [format "tile pin %-32s %6.1f ps: buffer outside the tile" $name $slew]
     }
+    return $pins
 }
-puts "tile input pins over $tile_pin_slew ps: $tile_pin_buffers buffered"
+
+proc driver_name {driver} {
+    if {$driver eq ""} { return "" }
+    return [[$driver getInst] getName]
+}
+
+# One buffer two microns out from the tile edge nearest the pin
+proc buffer_tile_pin {name iterm reason} {
+    set block [ord::get_db_block]
+    set box   [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] found x y
+    set margins [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+                      [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    set side [lsearch -exact $margins [tcl::mathfunc::min {*}$margins]]
+    set micron [expr {double([$block getDbUnitsPerMicron])}]
+    set out [expr {2.0 * $micron}]
+    switch -- $side {
+        0 { set x [expr {[$box xMin] - $out}] }
+        1 { set x [expr {[$box xMax] + $out}] }
+        2 { set y [expr {[$box yMin] - $out}] }
+        3 { set y [expr {[$box yMax] + $out}] }
+    }
+    incr ::tile_pin_buffers
+    insert_buffer -net [[$iterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $name] \
+        -location [list [expr {$x / $micron}] [expr {$y / $micron}]] \
+        -buffer_name tile_pin_buffer$::tile_pin_buffers -net_name tile_pin_net$::tile_pin_buffers
+    puts [format "tile pin %-32s %s: buffer outside the tile" $name $reason]
+}
+
+# pass: "before" or "after" the repair; drivers: pin name to the driver
+# instance that the first pass left
+proc buffer_tile_pins {pass drivers} {
+    set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set first $::tile_pin_buffers
+    foreach entry [tile_input_pins] {
+        lassign $entry name iterm driver
+        set slew [get_property [get_pins $name] slew_max]
+        if {$slew ne "" && $slew > $::tile_pin_slew} {
+            buffer_tile_pin $name $iterm [format "%6.1f ps" $slew]
+            continue
+        }
+        if {$pass ne "after" || $driver eq "" || ![dict exists $drivers $name]} continue
+        if {[driver_name $driver] eq [dict get $drivers $name]} continue
+        lassign [$iterm getAvgXY] found px py
+        lassign [$driver getAvgXY] found dx dy
+        set reach [expr {(abs($px - $dx) + abs($py - $dy)) / $micron}]
+        if {$reach > $::tile_pin_reach} {
+            buffer_tile_pin $name $iterm [format "new driver %s %.1f um away" [driver_name $driver] $reach]
+        }
+    }
+    puts "tile input pins $pass the repair: [expr {$::tile_pin_buffers - $first}] buffered"
+}
+
+buffer_tile_pins before {}
+set tile_pin_drivers [dict create]
+foreach entry [tile_input_pins] {
+    lassign $entry name iterm driver
+    dict set tile_pin_drivers $name [driver_name $driver]
+}
+
+# The stage calls repair_hold last in its repair, so the second pass
+# follows it here, ahead of the stage's legalization and global route.
+rename repair_hold round_repair_hold
+proc repair_hold {args} {
+    round_repair_hold {*}$args
+    buffer_tile_pins after $::tile_pin_drivers
+}

@@ -15,12 +15,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------
 # Bumps stand at a 45 um pitch from (22.5, 22.5) and alternate VDD and
 # VSS in a checkerboard. Every bump column gets a VDD and a VSS strap
-# on M9 inside the bump, and every bump row the same pair on M8, so each
-# bump lands on a strap of its own net. Further pairs run between them.
+# on M9 centred on the bump, and every bump row the same pair on M8;
+# eight pairs run in each bump pitch, so each 16 um bump lands on three
+# straps of its own net.
+# M8 and M9 carry no signals, so they are as dense as the deck allows:
+# straps at most 2 um wide (M8.W.5, M9.W.5) and 1 um apart (M8.S.8,
+# M9.S.8). A bump's current spreads over these two layers, whose sheet
+# sets most of the drop: with 1.6 um pairs at a quarter of the bump
+# pitch, run r37 read 2.82% (VDD) and 2.70% (VSS) at the tiles over the
+# peak window. The same routed cluster with this grid rebuilt on it, in
+# a scratch analysis with the same sources and power, read 1.52% and
+# 1.53%.
 set bump_pitch   45.0
-set strap_width  1.6                                     ;# um, M8 and M9
+set strap_width  1.8                                     ;# um, M8 and M9
 set strap_space  1.0                                     ;# um, inside a pair
-set strap_pitch  [expr {$bump_pitch / 4}]                ;# um, pair to pair
+set strap_pitch  [expr {$bump_pitch / 8}]                ;# um, pair to pair
 
 # pdngen's offset is to the first strap's centre line. The first pair is
 # centred one pair pitch in from the die edge, so every bump centre
