@@ -154,10 +154,10 @@ wire from the cluster pin to the tile pin.
 
 Bump (``i``, ``j``) is centred at (22.5 + 45 ``i``, 22.5 + 45 ``j``) um from the
 cluster's origin and carries VDD where ``i`` + ``j`` is even, which gives 40
-VDD and 40 VSS bumps over the cluster. Each bump column has a VDD and a VSS
-strap on M9 side by side within the bump footprint, and each bump row the
-same pair on M8, so every bump lands on a strap of its own net. The chip
-connects each bump to the M9 strap of its net under the bump.
+VDD and 40 VSS bumps over the cluster. The M9 straps run in VDD and VSS
+pairs 5.625 um apart, one pair centred on each bump column, and the M8 straps
+likewise on the bump rows, so every bump lands on three M9 straps of its own
+net. The chip connects each bump to the M9 straps of its net under the bump.
 
 The supply is 0.63 V at SS (100 C), 0.70 V at TT (25 C) and 0.77 V at FF
 (0 C). The peak workload runs all eight tiles merging, with every SRAM

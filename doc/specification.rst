@@ -818,11 +818,16 @@ The bumps are 45 um apart in a checkerboard. Bump (``i``, ``j``) is centred at
 (22.5 + 45 ``i``, 22.5 + 45 ``j``) um from the cluster's lower-left corner and
 is on VDD where ``i`` + ``j`` is even, which gives 40 VDD and 40 VSS bumps
 over the 450 x 360 um cluster.
-Each bump column carries a VDD and a VSS strap on M9 side by side within the
-bump footprint, and each bump row carries the same pair on M8, so each bump
-lands on a strap of its own net. Further M8 and M9 pairs run halfway between
-the bump rows and columns. The platform gives M8 and M9 no resistance, so the
-flow sets it from the extraction rules.
+M8 and M9 carry only the grid. Their straps are 1.8 um wide in VDD and VSS
+pairs, 1 um apart within a pair, with eight pairs in each 45 um bump pitch
+(5.625 um). One pair is centred on each bump column (M9) and each bump row
+(M8), so every 16 um bump lands on three straps of its own net. The width and
+spacing are the deck's bounds for M8 and M9 (2 um at most, and 1 um between
+wide straps). The bump's current spreads over these two layers, whose sheet
+sets most of the cluster's drop. With 1.6 um pairs at a quarter of the bump
+pitch, run r37 read 2.82% on VDD at the tiles over the peak window. The
+platform gives M8 and M9 no resistance, so the flow sets it from the
+extraction rules.
 
 M7 straps join the M8 grid to the tile M6 pins and to the spine's M6 straps.
 The straps of each net are 9 um apart over the tiles, which keeps the tile's
@@ -881,11 +886,9 @@ from one side and drops ``i r E^2 / 2``, four times a span of the same length,
 so the tap offset from the strap ends sets the term. Mirroring moves that
 offset, and the worse of the two column orientations sets the term on each
 rail. The M5 straps and the M1 and M2 rails in parallel are left out, so the
-figure is an upper bound. The tile power is taken as the cluster's sign-off
-power, which covers the steady window, divided over the eight tiles. This
-overstates a tile, since the spine and the SRAMs take their share. At the
-140 mW upper end of the cluster estimate it is 17.5 mW, about 1.8 times the
-9.5 mW of the tile's own run (r22).
+figure is an upper bound. The tile power is the tile's own sign-off power
+over the steady window, which the cluster's sign-off also puts on each tile
+instance.
 
 The taps of run r21 are listed below. The term is an estimate.
 

@@ -977,12 +977,12 @@ def ir_total_section(document, levels, number, m6_drop):
         f"against {limit:g}% at the simulated power ({total_limit:g}% at {margin:g} times it). Its M6 term "
         f"takes each tile at {float(found['power'].group(1)):.2f} mW ({found['power'].group(2)}). The "
         f"terms, in %, are listed below for the cluster of {cluster.source()} and the tile of "
-        f"{tile.source()}, from {show(path)}. The cluster term and the M6 term rest on the SRAM's 3.5 mW, so "
-        "they and the totals are estimates.")
+        f"{tile.source()}, from {show(path)}. The cluster term rests on the SRAM's 3.5 mW, so it and the "
+        "totals are estimates.")
     table = []
     for rail in RAILS:
         cluster_term, tile_term, m6, total, scaled, points = rows[rail]
-        table.append([rail, mark(f"{cluster_term:.3f}", True), f"{tile_term:.3f}", mark(f"{m6:.3f}", True),
+        table.append([rail, mark(f"{cluster_term:.3f}", True), f"{tile_term:.3f}", f"{m6:.3f}",
                       mark(f"{total:.3f}", True), mark(f"{scaled:.3f}", True),
                       ", ".join(literal(point.strip()) for point in points.split(","))])
     limits = found["limits"].groups()
@@ -1020,7 +1020,7 @@ def ir_total_section(document, levels, number, m6_drop):
         f"{factor:g} times the power against {limit:g}%. Its figures for the cluster of {cluster.source()} "
         f"and the tile of {tile.source()} are listed below in %, from {show(path)}. Every total includes the "
         "cluster term, so it is an estimate.")
-    table = [[name, orient, rail, mark(f"{cluster_term:.3f}", True), mark(f"{m6:.3f}", True), f"{tile_term:.3f}",
+    table = [[name, orient, rail, mark(f"{cluster_term:.3f}", True), f"{m6:.3f}", f"{tile_term:.3f}",
               mark(f"{total:.3f}", True), mark(f"{scaled:.3f}", True), mark(f"{margin_left:.3f}", True)]
              for name, orient, rail, cluster_term, m6, tile_term, total, scaled, margin_left in entries]
     document.table(["Instance", "Orientation", "Rail", "Cluster", "M6", "Tile", "Total", f"At {factor:g} times",
