@@ -375,6 +375,13 @@ so the writeback stream is in ascending order within each tile's range only.
 A tile without records takes its turn and ends it with the token alone. The
 end beat follows the end-of-pass tokens of all eight tiles.
 
+The tiles and their spill controllers are identical, and a tile's timing
+depends on its index only through the grants. Two tiles that take the same
+destinations, offset by the distance between their ranges, in the same cycles
+and that both hold a grant slot before either last pass begins therefore send
+their records in the same cycles. While ``wb_ready`` stays 1, every beat then
+carries the same record number of each.
+
 4.9 Lane overflow
 -----------------
 

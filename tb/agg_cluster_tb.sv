@@ -27,6 +27,7 @@ module agg_cluster_tb;
     localparam int FLAG_RESET        = 51;
     localparam int FLAG_TILE_RATE    = 52;
     localparam int FLAG_STEADY_RATE  = 53;
+    localparam int FLAG_TWIN         = 54;
 
     // Steady window of a last pass: its 16th to its 16th-last record
     localparam int WINDOW_MARGIN     = 16;
@@ -472,6 +473,21 @@ module agg_cluster_tb;
         end
         if (slot1[126]) begin
             fail($sformatf("batch %0d: end mark in slot 1 %h", check_batch, beat));
+        end
+
+        // Twin tiles granted together send in the same cycles, so each beat
+        // carries the same record number of both
+        if (batch_flag(check_batch, FLAG_TWIN)) begin
+            if (!slot0[127] || !slot1[127]) begin
+                fail($sformatf("batch %0d: twin tiles out of step, tile %0d record %0d alone in a beat",
+                               check_batch, slot0[127] ? slot0[115:113] : slot1[115:113],
+                               received[slot0[127] ? slot0[115:113] : slot1[115:113]]));
+            end else if (slot0[115:113] == slot1[115:113]
+                    || received[slot0[115:113]] != received[slot1[115:113]]) begin
+                fail($sformatf("batch %0d: twin tiles out of step, tile %0d record %0d beside tile %0d record %0d",
+                               check_batch, slot0[115:113], received[slot0[115:113]], slot1[115:113],
+                               received[slot1[115:113]]));
+            end
         end
 
         // A tile that is already writing back goes first, since tiles may share a beat freely

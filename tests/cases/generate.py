@@ -23,6 +23,7 @@ FLAG_RANDOM_READY = 1 << 2
 FLAG_RESET = 1 << 3
 FLAG_TILE_RATE = 1 << 4
 FLAG_STEADY_RATE = 1 << 5
+FLAG_TWIN = 1 << 6
 
 
 # Last-pass rate floor of every tile, in hundredths of a record a cycle, over
@@ -561,6 +562,29 @@ def run_overflow():
     return stream
 
 
+# Tiles 4 and 5 take the same 128 destinations within their ranges, two edges
+# a beat each, and no other tile has edges. Pass 0 writes 128 records in 11
+# runs and the middle pass writes one word for each, so the spill
+# controller's count of unread words reaches 256 on its last write. Run 6, on
+# leaf 0 in the second group, holds that group's highest destinations, so
+# without FORECAST the pass ends on a demand read two levels below the root
+# and the end token comes two cycles after the last record. A controller that
+# took the token a cycle early would put its tile a beat ahead of its twin.
+def twin_queues(stream, twins=(4, 5)):
+    run_edges = 2 * model.F
+    offsets = stream.random.sample(range(TILE_SPAN), 128)
+    first = offsets[:model.F * run_edges]
+    rest = sorted(offsets[model.F * run_edges:])
+    high = rest[-run_edges:]
+    low = rest[:-run_edges]
+    stream.random.shuffle(high)
+    stream.random.shuffle(low)
+    queues = [[] for _ in range(model.TILES)]
+    for tile in twins:
+        queues[tile] = [TILE_SPAN * tile + offset for offset in first + high + low]
+    return queues
+
+
 def run_order():
     stream = Stream(21)
     stream.balanced(40, combine=False)
@@ -568,6 +592,11 @@ def run_order():
     stream.config(0x08, 0x16)
     stream.balanced(40, combine=False)
     stream.flush()
+
+    # Twin tiles at the record bound, granted before their last passes
+    stream.config(0x08, 0x26)
+    stream.packed(twin_queues(stream))
+    stream.flush(FLAG_TWIN)
     return stream
 
 
