@@ -1110,7 +1110,7 @@ in reset (section 4.4). Ranked on the upper byte alone, two runs that share it
 held every tile's last pass near 0.6 records a cycle, and a key register read
 before its first load left the outputs unknown in four-state simulation.
 
-Five mutants of the sign-off's draw survive the benches, and none shows at a
+Four mutants of the sign-off's draw survive the benches, and none shows at a
 port. The draw follows the RTL, so the cluster's numbers move with each RTL
 change. They are listed below with the reason.
 
@@ -1149,15 +1149,20 @@ cluster 27 Bit 3 is lost when spill controller 0 updates its count of
            netlist. No other input stream was tried, so whether one can
            push the leaf past the credit rule is not settled. The mutant
            entered the draw with the naming of the ranking block.
-cluster 30 Spill controller 4's write guard ignores bit 8 of its count of
-           unread words, so ``spl_ready`` rises again one cycle after the
-           count reaches 256 without waiting for the end token. The count
-           reaches 256 only in a middle pass at the record bound that writes
-           one word for each input word, as in the peak workload. A record
-           offered at that count would stall the design for good, so the
-           mutant can differ only in when it takes the end token, and only
-           when the token comes later than the cycle after the last record.
-           All twelve runs printed the same lines with and without the
-           mutant. The cycle of the end token at the tile pins was not
-           traced.
 ========== ===================================================================
+
+Cluster mutant 30 no longer survives. It makes spill controller 4's write
+guard ignore bit 8 of its count of unread words, so ``spl_ready`` rises again
+one cycle after the count reaches 256 and the controller can take the end
+token of a middle pass at the record bound a cycle early. The third batch of
+the ``order`` run shows this at the writeback port. Tiles 4 and 5 take the
+same 128 destinations and no other tile has edges, so both hold a grant slot
+during their middle passes and must send in step (section 4.8). With
+``FORECAST`` = 0 the middle pass ends on a demand read of leaf 0, and the end
+token reaches the controller two cycles after the last record rather than one
+as in the peak workload. The testbench checks that every beat of that batch
+carries the same record number of both tiles. With the mutation in spill
+controller 4 alone, on a copy of the RTL, tile 4's first record left in a beat
+of its own and the ``order`` run failed, while the other eleven runs passed.
+The sign-off's mutant check on commit 18ac228 caught it in the same run and
+left cluster mutants 9 and 27 as the only survivors of the cluster's draw.
