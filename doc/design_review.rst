@@ -598,10 +598,13 @@ the checks of the reference and cycle models.
        (specification, section 10). On run r34's placement, repair met it
        on every tile pin with 585 buffers. In run r36 the ECO round's
        repair left two pins over it (162.6 and 154.8 ps). The ECO round
-       now buffers tile pins over 135 ps ahead of its repair; in run r37 it
-       buffered two, and the repair's own buffering then left two others
-       over (174.8 and 152.1 ps), open under pending rows.
-     - runs r36 and r37 (flat setup +5.1 ps at SS; two pins open)
+       buffers tile pins over 120 ps ahead of its repair, and once the
+       repair is done it buffers any pin over 120 ps or whose net got a new
+       driver over 40 um away, since the estimate of such a net read 135.5 ps
+       where r37's extraction read 174.8 ps. In run r38 the first pass
+       buffered 20 pins, the second none, and no tile pin was over (worst
+       146.6 ps at ``u_tile0/scan_en``).
+     - runs r36 to r38 (flat setup +5.2 ps at SS; no pin over in r38)
    * - C27
      - The views carry the latest clock-to-output arc of each pin, 300 ps
        at FF for tile 1's ``rfq_pop[1]``, whose earliest flat path takes
@@ -668,9 +671,12 @@ the checks of the reference and cycle models.
        window that the IR limit is set on.
      - high
      - Power, IR and the handed-over activity are taken over the peak
-       run's steady window at both levels. The cluster's drop then reads
-       2.818% against its 1.75%, open under pending rows.
-     - run r37 (open)
+       run's steady window at both levels. The cluster's drop then read
+       2.818% against its 1.75% (run r37), most of it in the sheet of the
+       M8 and M9 straps between the bumps. Their straps are now 1.8 um
+       pairs at an eighth of the bump pitch (specification, section 9).
+     - run r38 (1.523% VDD, 1.528% VSS; 2.512% at 1.25 times the power at
+       the worst tile instance)
    * - T1
      - The edge stream enters the south edge and the writeback leaves the north
        edge (requirement 7), and the specification holds the edge stream and
@@ -835,7 +841,8 @@ run r33                                    C18, C19, C20
 run r34                                    C21, C23
 run r35                                    C23, C24
 run r36                                    C23, C25 to C29
-run r37                                    C26, C28, C29, C32, C33
+run r37                                    C28, C29, C32
+run r38                                    C26, C33
 bench run forecast, the reset X check      C30, C31
 the pass-through buffer check              C22
 the fabric register step on r31            C16

@@ -20,11 +20,10 @@ interface datasheet and are not repeated here.
 
 These notes give what the chip needs to place, supply, clock, reset, test
 and configure the cluster. Figures that are measured on the layout are
-taken from run r37 at both levels, the run of record (its run record and
+taken from run r38 at both levels, the run of record (its run record and
 the IR and timing report give the rest). The hand-off views of record were
-built from run r34 by ``make handoff RUN_agg_tile=r34 RUN_agg_cluster=r34``,
-and the manifest names that run. ``make handoff`` was not run on r37, whose
-cluster is not signed off.
+built from run r38 by ``make handoff RUN_agg_tile=r38 RUN_agg_cluster=r38``,
+and the manifest names that run.
 
 2. Hand-off views
 =================
@@ -171,15 +170,14 @@ so the drop in the package and the bumps is the chip's. Power and drop are
 taken over the steady window of the peak run (``steady_start_ns`` to
 ``steady_end_ns``, 96 cycles), not over the whole run with its reset, drain
 and last passes. The power and drop of the run of record are listed below.
-Both drops are over the 3% limit, an open item of the cluster's grid.
 
 ============================================= ========== ===============
 Figure                                        Value      Run
 ============================================= ========== ===============
-peak-window power at TT                       268.3 mW   r37
-IR drop at 1.25 times the power, VDD, worst   4.183%     r37
+peak-window power at TT                       268.4 mW   r38
+IR drop at 1.25 times the power, VDD, worst   2.512%     r38
 tile instance, all three terms
-IR drop at 1.25 times the power, VSS, worst   4.021%     r37
+IR drop at 1.25 times the power, VSS, worst   2.503%     r38
 tile instance, all three terms
 ============================================= ========== ===============
 
@@ -213,8 +211,8 @@ balanced to the tiles' pass-through registers.
 ============================================== ========= ========= ========= =============
 Latency from the cluster pin                   SS        TT        FF        Run
 ============================================== ========= ========= ========= =============
-``core_clk``, mean of the cluster's registers  568.0 ps  426.8 ps  346.2 ps  r37
-``fabric_clk``, the cluster's fabric register  375.9 ps  300.7 ps  260.5 ps  r37
+``core_clk``, mean of the cluster's registers  569.5 ps  427.9 ps  346.9 ps  r38
+``fabric_clk``, the cluster's fabric register  376.3 ps  301.0 ps  260.8 ps  r38
 ============================================== ========= ========= ========= =============
 
 Each port budget is the time outside the cluster in the functional mode,
@@ -291,9 +289,9 @@ listed below.
 ==================================== ============= ===============
 Chains                               Flops         Run
 ==================================== ============= ===============
-each tile, chains 0 to 4             5,899         r37
-spine, chains 40 to 43               8,894         r37
-all 44 chains                        56,087        r37
+each tile, chains 0 to 4             5,899         r38
+spine, chains 40 to 43               8,894         r38
+all 44 chains                        56,087        r38
 ==================================== ============= ===============
 
 The cluster's fabric reset register lengthens tile 0's fabric chain by one

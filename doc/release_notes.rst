@@ -12,22 +12,23 @@ Oriel-AGG release notes
 Release 1.0 is **not made**. It needs, at one commit and from a clean
 checkout, ``make signoff`` and ``make handoff`` run once and ``signoff run
 --release`` at both levels, with nothing open at either level. The state
-of run r37 (the flow of commit d6c19e8; run record
-runs/r37-clean-signoff.rst) is listed below.
+of run r38 (the flow of commit ef8a82f; run record
+runs/r38-cluster-grid.rst) is listed below.
 
 =================================== ========= ===================================
 Step                                Run       Verdict
 =================================== ========= ===================================
-``make signoff``, tile              r37       SIGNOFF PASS, 27 checks passed
-``make signoff``, cluster           r37       SIGNOFF FAIL, 26 checks passed
+``make signoff``, tile              r38       SIGNOFF PASS, 27 checks passed
+``make signoff``, cluster           r38       SIGNOFF OPEN, 28 checks passed
 ``signoff run --release``, tile     r37       SIGNOFF PASS, 28 checks passed
-``signoff run --release``, cluster  not run   an open item fails it
-``make activity``                   r37       passed, over the peak window
-``make handoff``                    not run   the hand-off of record is r34's
+``signoff run --release``, cluster  not run   the open ``tool:`` row fails it
+``make activity``                   r38       HANDOFF_ACTIVITY
+``make handoff``                    r38       HANDOFF_RESULT
 =================================== ========= ===================================
 
-Both levels of run r37 were built from an empty build folder. Power and IR
-drop are taken over the peak run's steady window at both levels.
+Run r38 laid the cluster out again from its floorplan on the tile of run r37,
+which no change since has touched. Power and IR drop are taken over the peak
+run's steady window at both levels.
 
 2. What is signed off
 =====================
@@ -36,23 +37,18 @@ drop are taken over the peak run's steady window at both levels.
 SS, hold +3.2 ps at FF, scan enable timed in the shift mode, clock pin slew
 40.3 ps at TT, port skew 26.9 ps, routing, LVS and DRC clean, IR drop 0.406%
 VDD and 0.396% VSS against 0.55%, 21.93 mW at TT over the peak window (run
-r37, also under the release bars).
+r38, and under the release bars in run r37).
 
 3. What is open
 ===============
 
-``agg_cluster`` meets setup (+5.1 ps at SS), hold (+4.3 ps at FF), clock pin
-slew (56.6 ps at TT), port skew (20.8 ps), routing, LVS and DRC, and is open
-on:
+``agg_cluster`` meets setup (+5.2 ps at SS), hold (+4.5 ps at FF), clock pin
+slew (57.0 ps at TT), port skew (21.2 ps), data slew (worst tile pin
+146.6 ps against 150 ps), routing, LVS and DRC, and IR drop over the peak
+window (1.523% VDD and 1.528% VSS against 1.75%, estimates). It is open on
+sign-off's port buffer item on the 544 pass-through ports, a ``tool:`` row:
+the item stops at the tile pin, and the project's pass-through buffer check
+shows one tile buffer behind each port.
 
-- two tile input pins over the 150 ps input transition limit of the tile's
-  views, ``u_tile3/ing_data[44]`` at 174.8 ps and ``u_tile7/ing_data[33]``
-  at 152.1 ps at SS (153.1 ps at TT), left by the ECO round's repair;
-- IR drop over the peak window, 2.818% VDD and 2.701% VSS against 1.75%
-  (estimates), which lies at the tiles, and the IR check at 1.25 times the
-  power, 4.183% at ``u_tile0`` VDD against 3%;
-- sign-off's port buffer item on the 544 pass-through ports, a ``tool:``
-  row: the item stops at the tile pin, and the project's pass-through
-  buffer check shows one tile buffer behind each port.
-
-Flat timing passes (setup +5.1 ps at SS, hold +1.6 ps at FF).
+Flat timing passes (setup +5.2 ps at SS, hold +0.1 ps at FF), and so does
+the IR check at 1.25 times the power (2.512% at ``u_tile0`` VDD against 3%).

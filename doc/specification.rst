@@ -832,9 +832,9 @@ pairs, 1 um apart within a pair, with eight pairs in each 45 um bump pitch
 spacing are the deck's bounds for M8 and M9 (2 um at most, and 1 um between
 wide straps). The bump's current spreads over these two layers, whose sheet
 sets most of the cluster's drop. With 1.6 um pairs at a quarter of the bump
-pitch, run r37 read 2.82% on VDD at the tiles over the peak window. The
-platform gives M8 and M9 no resistance, so the flow sets it from the
-extraction rules.
+pitch, run r37 read 2.82% on VDD at the tiles over the peak window, and
+with this grid run r38 read 1.52% (estimates). The platform gives M8 and M9
+no resistance, so the flow sets it from the extraction rules.
 
 M7 straps join the M8 grid to the tile M6 pins and to the spine's M6 straps.
 The straps of each net are 9 um apart over the tiles, which keeps the tile's
@@ -944,7 +944,7 @@ peak workload on the netlist of run r21 gave 147.4 mW at the typical corner,
 with each tile counted at the 9.593 mW of its own run (r17). Both figures
 average the whole peak run. Sign-off takes power over the steady window of
 section 5.3 at both levels, and ``make activity`` hands over the activity of
-that window: run r37 gave 21.93 mW for the tile and 268.3 mW for the
+that window: run r38 gave 21.93 mW for the tile and 268.4 mW for the
 cluster, with each tile counted at its own window power. The SRAM figures
 and every IR result that includes them are estimates.
 

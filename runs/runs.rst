@@ -61,6 +61,7 @@ r36    agg_tile     signoff   c380ffd 5.2        0.0       29.6 / 8.9  0        
 r36    agg_cluster  signoff   c380ffd 5.0        0.0       9.8 / 1.1   0        0     10,587.4    67,323
 r37    agg_tile     signoff   d6c19e8 11.7       0.0       19.9 / 3.2  0        0     5,105.1     32,363
 r37    agg_cluster  signoff   d6c19e8 5.1        0.0       15.8 / 4.3  0        0     11,116.1    71,643
+r38    agg_cluster  signoff   ef8a82f 5.2        0.0       14.9 / 4.5  0        0     11,117.6    71,654
 ====== ============ ========= ======= ========== ========= =========== ======== ===== =========== =========
 
 Run r03 is a synthesis-only count of the top's own logic (tiles as black boxes,
@@ -164,4 +165,5 @@ r33      r33-clean-signoff.rst              spine at 0.45 and clock cells off th
 r34, r35 r34-clean-signoff.rst              clock copies on leaf nets only and remote pins buffered kept, ECO clock pin buffer taken out
 r36      r36-clean-signoff.rst              upper-net registers delayed alone, late leaves moved up, view input limit and early arc derate kept
 r37      r37-clean-signoff.rst              whole-key ranking, scan enable timed, peak-window power kept; tile pins and grid to the tiles open
+r38      r38-cluster-grid.rst               dense M8 and M9 grid and tile pins buffered after the repair kept; cluster open on the tool: row only
 ======== ================================== ==============================================

@@ -11,9 +11,9 @@ records on a 256-bit writeback port. The design is hardened at two levels:
 `agg_tile`, placed eight times, and the top level `agg_cluster`, which holds the
 tiles, eight `fakeram_256x128` macros and the shared logic.
 
-![Routed cluster: tiles in two columns, SRAMs and shared logic in the spine](runs/pictures/agg_cluster_finish_r37.png)
+![Routed cluster: tiles in two columns, SRAMs and shared logic in the spine](runs/pictures/agg_cluster_finish_r38.png)
 
-The picture is the routed cluster of run r37 (450 x 360 um), cells and macros
+The picture is the routed cluster of run r38 (450 x 360 um), cells and macros
 without wiring, drawn by flow/lib/picture.tcl and reduced by
 flow/lib/shrink_png.py. The distributor fills the spine between the SRAM
 columns of row 0, and each spill controller sits between its tile and its
@@ -21,65 +21,59 @@ SRAM.
 
 ## Status
 
-The tile is **signed off**; the cluster is **not**. The run of record is run
-r37, `make signoff` at 13 threads with the flow of commit d6c19e8, both levels
-built from an empty build folder (run record runs/r37-clean-signoff.rst). The
-RTL is frozen at commit f9b85ad with five changes since: each reset is
-registered once in the cluster (commit efa90f5), the spill controller's
-ranking block is named so that synthesis keeps its key registers' names
-(commit 43e474e, no logic change), the core reset's second flop is copied for
-the units' handshake gates (commit b40e024, no change of any output in any
-cycle), the collector registers the end beat's transfer (commit 5b315cf;
-review case T1), and the spill controller ranks its read-ahead on the whole
-16-bit key and clears the last-key registers in reset (commit aab7ddb; review
-cases C30 and C31; specification sections 4.4, 6 and 13). The tile is
-113.40 x 88.02 um and the cluster 450 x 360 um.
+The tile is **signed off**. The cluster's sign-off is **SIGNOFF OPEN** on one
+`tool:` row and is therefore not signed off. The run of record is run r38,
+`make signoff` at 13 threads with the flow of commit ef8a82f (run record
+runs/r38-cluster-grid.rst). The cluster was laid out again from its
+floorplan on r37's tile, which no change since has touched. The RTL is frozen
+at commit f9b85ad with five changes since: each reset is registered once in
+the cluster (commit efa90f5), the spill controller's ranking block is named so
+that synthesis keeps its key registers' names (commit 43e474e, no logic
+change), the core reset's second flop is copied for the units' handshake
+gates (commit b40e024, no change of any output in any cycle), the collector
+registers the end beat's transfer (commit 5b315cf; review case T1), and the
+spill controller ranks its read-ahead on the whole 16-bit key and clears the
+last-key registers in reset (commit aab7ddb; review cases C30 and C31;
+specification sections 4.4, 6 and 13). The tile is 113.40 x 88.02 um and the
+cluster 450 x 360 um.
 
 Power and IR drop are taken over the peak run's steady window
 (`steady_start_ns` to `steady_end_ns`, 96 cycles with all eight tiles
 merging) at both levels, and `make activity` writes the activity of the same
 window. `scan_en` is timed in the shift mode at both levels.
 
-The tile's sign-off in r37 is SIGNOFF PASS with 27 checks passed, and its
-`signoff run --release` is SIGNOFF PASS with 28: setup +11.7 ps at SS, hold
-+3.2 ps at FF, no slew pin over, clock pin slew 40.3 ps at TT, IR drop 0.406%
-on VDD against 0.55%, power 21.93 mW at TT over the peak window.
+The tile's sign-off in r38 is SIGNOFF PASS with 27 checks passed (its
+`signoff run --release` passed with 28 on the same tile in r37): setup
++11.7 ps at SS, hold +3.2 ps at FF, no slew pin over, clock pin slew 40.3 ps
+at TT, IR drop 0.406% on VDD against 0.55%, power 21.93 mW at TT over the
+peak window.
 
-The cluster's sign-off in r37 is SIGNOFF FAIL with 26 checks passed: setup
-+5.1 ps at SS, hold +4.3 ps at FF, clock pin slew 56.6 ps at TT, core port
-skew 20.8 ps, routing, LVS and DRC clean, 268.3 mW at TT over the peak window
-(estimate). It failed on one tile input pin over the 150 ps input transition
-limit of the tile's views at TT, which was not on the pending list, and on the
-pending row for `batch_done`'s port skew, which nothing failed under any more
-(the row is removed). It is open on:
+The cluster's sign-off in r38 is SIGNOFF OPEN with 28 checks passed: setup
++5.2 ps at SS, hold +4.5 ps at FF, shift setup +4,715 ps at SS, clock pin slew
+57.0 ps at TT against 60 ps, core port skew 21.2 ps, no slew pin over (worst
+146.6 ps at `u_tile0/scan_en` against the views' 150 ps), routing, LVS and
+DRC clean, IR drop 1.523% on VDD and 1.528% on VSS against 1.75% at 268.4 mW
+over the peak window (estimates), and 28 of 30 mutants caught. The one open
+item is a `tool:` row: the 544 pass-through ports, which run straight to the
+tile pins, fail sign-off's port buffer item, which reads the tiles as
+abstracts. Each such port meets one tile pin over at most 1.49 um of wire,
+and that pin meets exactly one buffer inside the tile, which the project's
+own check checks/pass_through_buffers.py shows on both levels' layouts
+(review case L12). The row was tried again in r38 with signoff 1.6d, with the
+same 544 ports.
 
-- Two tile input pins over the views' 150 ps limit, `u_tile3/ing_data[44]`
-  at 174.8 ps and `u_tile7/ing_data[33]` at 152.1 ps at SS (153.1 ps at TT),
-  in both modes. The ECO round buffers tile pins over 135 ps ahead of its
-  repair, and the repair's own buffering of the distributor's paths into
-  these pins left them over.
-- IR drop over the peak window, 2.818% on VDD and 2.701% on VSS against the
-  cluster's 1.75% (estimates). The drop lies at the tiles, each drawing
-  21.93 mW over the window; the grid was sized on the whole run's average.
-- The 544 pass-through ports, which run straight to the tile pins, fail
-  sign-off's port buffer item, which reads the tiles as abstracts. That row
-  is a `tool:` row (tried again with signoff 1.6d, the same 544 ports): each
-  such port meets one tile pin over at most 1.49 um of wire, and that pin
-  meets exactly one buffer inside the tile, which the project's own check
-  checks/pass_through_buffers.py shows on both levels' layouts (review case
-  L12).
+The cluster's `signoff run --release` was not run, since the open `tool:` row
+fails it.
 
-The cluster's `signoff run --release` was not run: an open item fails it.
-
-Of the project's own checks on r37, scan shift (44 chains, 56,087 flops),
-the reset X check (with batches through middle and last passes and a fabric
-and a core reset in the traffic), flat timing (setup +5.1 ps at SS, hold
-+1.6 ps at FF) and the clock tree check pass. The IR check at 1.25 times
-the power fails at every tile instance, worst 4.183% at `u_tile0` VDD, and
-the tile M6 check fails (3.347% in all against 2.4%). `make activity` ran
-on r37 over the peak window (bench checks passed). `make handoff` was not
-run on r37, so the hand-off of record stays r34's (section 2 of
-doc/integration.rst).
+Every one of the project's own checks passes on r38: scan shift (44 chains,
+56,087 flops), the reset X check (with batches through middle and last
+passes and a fabric and a core reset in the traffic), flat timing (setup
++5.2 ps at SS, hold +0.1 ps at FF), the clock tree check, the IR check at
+1.25 times the power (worst 2.512% at `u_tile0` VDD against 3%), the tile M6
+check (2.009% in all against 2.4%, M6 term 0.080%) and the pass-through
+buffer check. Flat hold at FF is met by 0.1 ps only, on a fabric input into a
+tile, where r37 read +1.6 ps. The hand-off and the activity of r38 are listed
+in its run record.
 
 Release 1.0 is not made: it needs SIGNOFF PASS at both levels under the
 release bars (doc/release_notes.rst lists each step's verdict).
@@ -87,28 +81,29 @@ release bars (doc/release_notes.rst lists each step's verdict).
 signoff/pending lists every open sign-off item with its figure.
 
 The targets against the measured results are listed below. Each figure names
-the run that made it (runs/runs.rst): r37 at commit d6c19e8.
+the run that made it (runs/runs.rst): r38 at commit ef8a82f, whose tile is
+r37's (commit d6c19e8).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS | 943 ps | tile +11.7 ps (signed off); cluster +5.1 ps; flat +5.1 ps | r37 |
-| Fabric clock | 833 ps | met at both levels | r37 |
-| Hold | 8 ps uncertainty, SS and FF | tile +3.2 ps at FF; cluster +4.3 ps at FF; flat +1.6 ps at FF | r37 |
-| Scan enable, shift mode | 10 ns, 2 ns outside the cluster | tile +1,734 ps, cluster +4,721 ps of setup at SS; hold met | r37 |
-| Clock pin slew, port skew | 60 ps at TT, 5% of the period | tile 40.3 ps, 26.9 ps; cluster 56.6 ps, 20.8 ps | r37 |
-| Data slew | library limits; 150 ps at the tile's data inputs (its views) | tile met; cluster 2 tile pins at 174.8 and 152.1 ps at SS, 153.1 ps at TT (open) | r37 |
-| Routing | no violation, LVS and DRC clean | clean at both levels | r37 |
+| Core clock, SS | 943 ps | tile +11.7 ps (signed off); cluster +5.2 ps; flat +5.2 ps | r38 |
+| Fabric clock | 833 ps | met at both levels | r38 |
+| Hold | 8 ps uncertainty, SS and FF | tile +3.2 ps at FF; cluster +4.5 ps at FF; flat +0.1 ps at FF | r38 |
+| Scan enable, shift mode | 10 ns, 2 ns outside the cluster | tile +1,734 ps, cluster +4,715 ps of setup at SS; hold met | r38 |
+| Clock pin slew, port skew | 60 ps at TT, 5% of the period | tile 40.3 ps, 26.9 ps; cluster 57.0 ps, 21.2 ps | r38 |
+| Data slew | library limits; 150 ps at the tile's data inputs (its views) | met at both levels; worst tile pin 146.6 ps at SS (`u_tile0/scan_en`) | r38 |
+| Routing | no violation, LVS and DRC clean | clean at both levels | r38 |
 | Cluster throughput | 16 edges a cycle | 16.000 in the steady window (bench `peak`) | bench |
 | Last pass, two runs sharing the upper key byte | 0.95 records a cycle | worst tile 0.970 (bench `forecast`) | bench |
-| Tile utilization | 52% | 52.0% at the clock tree, 53.8% routed | r37 |
+| Tile utilization | 52% | 52.0% at the clock tree, 53.8% routed | r38 |
 | Tile aspect | near square | 1.29 (open; near-square trial placed 48.6 ps worse) | r23, r24 |
-| Placed instances | about 215,000 | tile 32,363, cluster 71,643, 330,547 in all (open) | r37 |
-| Top-level cells (synthesis) | at most 45,000 | 44,073 logic cells (sign-off size check) | r37 |
-| SLVT share | at most 32% | tile 6.7%, cluster 14.5%, flat 8.4% (layout figures check) | r37 |
+| Placed instances | about 215,000 | tile 32,363, cluster 71,654, 330,558 in all (open) | r38 |
+| Top-level cells (synthesis) | at most 45,000 | 44,073 logic cells (sign-off size check) | r38 |
+| SLVT share | at most 32% | tile 6.7%, cluster 14.7%, flat 8.4% (layout figures check) | r38 |
 | Line and branch coverage | 90% | 100% and 100% at both levels | bench |
-| Mutants | 85% of 30, 70% of 20 control | tile 29 of 30 (1 proved equivalent) and 18 of 20; cluster 27 of 30 (1 proved equivalent) and 20 of 20 | r37 |
-| Static IR drop, per rail | 0.55% tile, 1.75% cluster, 0.10% M6, 3% at 1.25 times | tile 0.406% VDD, 0.396% VSS; cluster 2.818% VDD, 2.701% VSS (open); worst tile instance 4.183% at 1.25 times (u_tile0 VDD, checks/ir_total.py, open); estimates | r37 |
-| Power at TT, peak window | | tile 21.93 mW; cluster 268.3 mW (estimate) | r37 |
+| Mutants | 85% of 30, 70% of 20 control | tile 29 of 30 (1 proved equivalent) and 18 of 20; cluster 28 of 30 (1 proved equivalent) and 20 of 20 | r38 |
+| Static IR drop, per rail | 0.55% tile, 1.75% cluster, 0.10% M6, 3% at 1.25 times | tile 0.406% VDD, 0.396% VSS; cluster 1.523% VDD, 1.528% VSS; M6 0.080%; worst tile instance 2.512% at 1.25 times (u_tile0 VDD, checks/ir_total.py); estimates | r38 |
+| Power at TT, peak window | | tile 21.93 mW; cluster 268.4 mW (estimate) | r38 |
 
 ## Build and test
 
@@ -126,7 +121,7 @@ document check.
 | `make activity` | the bench's peak workload on the final netlists of both levels, writing the SAIF activity of its steady window for power and IR, with the window in the record beside it (not committed) |
 | `make handoff RUN_agg_tile=rNN RUN_agg_cluster=rNN` | the hand-off views of both levels in build/handoff (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, activity), each LEF, GDS and Liberty view read back, and a manifest naming run and commit |
 | `python3 flow/lib/signoff_report.py --run ... --commit ...` | writes doc/signoff_report.rst from both levels' sign-off results and the project's checks |
-| `make signoff` | both levels from a clean checkout to GDS, the tile's sign-off on 2 threads beside the cluster's flow, then the cluster's `signoff run` and `make checks`; its run time goes to build/signoff_runtime.txt (5 h 0 min at 13 threads in run r31, 3 h 54 min of it to GDS; in run r37 the cluster reached its GDS 2 h 40 min and its sign-off 3 h 28 min after the start, on a tile built just before, see its record) |
+| `make signoff` | both levels from a clean checkout to GDS, the tile's sign-off on 2 threads beside the cluster's flow, then the cluster's `signoff run` and `make checks`; its run time goes to build/signoff_runtime.txt (5 h 0 min at 13 threads in run r31, 3 h 54 min of it to GDS; in run r37 the cluster reached its GDS 2 h 40 min and its sign-off 3 h 28 min after the start, on a tile built just before; in run r38 its flow took 3 h 7 min, see the records) |
 
 ## Repository
 
