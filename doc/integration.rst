@@ -22,8 +22,8 @@ These notes give what the chip needs to place, supply, clock, reset, test
 and configure the cluster. Figures that are measured on the layout are
 taken from run r38 at both levels, the run of record (its run record and
 the IR and timing report give the rest). The hand-off views of record were
-built from run r38 by ``make handoff RUN_agg_tile=r38 RUN_agg_cluster=r38``,
-and the manifest names that run.
+built by ``make handoff`` from run r38's cluster and its tile, which is
+run r37's, and the manifest names both runs.
 
 2. Hand-off views
 =================

@@ -22,8 +22,8 @@ Step                                Run       Verdict
 ``make signoff``, cluster           r38       SIGNOFF OPEN, 28 checks passed
 ``signoff run --release``, tile     r37       SIGNOFF PASS, 28 checks passed
 ``signoff run --release``, cluster  not run   the open ``tool:`` row fails it
-``make activity``                   r38       HANDOFF_ACTIVITY
-``make handoff``                    r38       HANDOFF_RESULT
+``make activity``                   r38       passed, over the peak window
+``make handoff``                    r37, r38  views read back; manifest rerun
 =================================== ========= ===================================
 
 Run r38 laid the cluster out again from its floorplan on the tile of run r37,

@@ -143,7 +143,12 @@ check 2.009% in all against 2.4%, with the M6 term at 0.080% against its
   passed on the same tile in r37.
 - The cluster is SIGNOFF OPEN on the pass-through ports' ``tool:`` row
   alone, so its release run was not made.
-- ``make activity``: ACTIVITY_RESULT.
-- ``make handoff RUN_agg_tile=r38 RUN_agg_cluster=r38``: HANDOFF_RESULT.
+- ``make activity`` passed over the window (37.488 to 128.112 ns, BENCH
+  PASS).
+- ``make handoff RUN_agg_tile=r38 RUN_agg_cluster=r38`` wrote and read back
+  every view, then its manifest step stopped, since the run table lists r38
+  for the cluster only: the tile's layout is r37's. The manifest step was
+  run again by hand with ``RUN_agg_tile=r37 RUN_agg_cluster=r38`` and wrote
+  26 files.
 - The new grid's DRC was judged by the sign-off's deck on its sampled
   windows only, as every cluster run is.
