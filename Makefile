@@ -3,7 +3,15 @@
 # ======================================================================
 
 LEVEL    ?= agg_tile
-THREADS  ?= 4
+
+# The placer and the router repeat a layout exactly only at the same
+# thread count; another count gives another layout, with other slack.
+# The flow therefore runs at one fixed count, that of the runs of
+# record, and make signoff uses it whatever THREADS says. A stage run
+# at another count (make place THREADS=8, as make test does) counts it
+# among its inputs, so make signoff runs that stage again.
+FLOW_THREADS := 13
+THREADS  ?= $(FLOW_THREADS)
 BUILD    := build/$(LEVEL)
 STAMPS   := $(BUILD)/stamps
 LOGS     := $(BUILD)/logs
@@ -73,7 +81,8 @@ export ABSTRACT_FROM
 # so a fresh checkout beside a kept build/ reruns nothing.
 define stamp
 	@mkdir -p $(@D)
-	@( echo "FLOW_RTL=$(FLOW_RTL)"; sha256sum $(filter-out FORCE,$^) ) | sha256sum > $@.new
+	@( echo "FLOW_RTL=$(FLOW_RTL)"; $(if $(filter-out $(FLOW_THREADS),$(THREADS)),echo "THREADS=$(THREADS)";) \
+	   sha256sum $(filter-out FORCE,$^) ) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -257,18 +266,18 @@ pictures:
 # sign-off runs on SIGNOFF_TILE_JOBS threads beside the cluster's flow,
 # which reads only the tile's views; the cluster's sign-off waits for it,
 # since it reads the tile's record. A failed sign-off does not stop the
-# other level or the checks, and fails the target at the end. The run
-# time goes to build/signoff_runtime.txt.
+# other level or the checks, and fails the target at the end. The flow
+# runs at FLOW_THREADS. The run time goes to build/signoff_runtime.txt.
 SIGNOFF_TILE_JOBS ?= 2
 signoff:
 	@start=$$(date +%s); \
-	$(MAKE) LEVEL=agg_tile finish && \
-	$(MAKE) LEVEL=agg_tile abstract ABSTRACT_FROM=6_finish || exit 1; \
+	$(MAKE) LEVEL=agg_tile THREADS=$(FLOW_THREADS) finish && \
+	$(MAKE) LEVEL=agg_tile THREADS=$(FLOW_THREADS) abstract ABSTRACT_FROM=6_finish || exit 1; \
 	echo "tile flow to GDS and views $$(( $$(date +%s) - start )) s" > build/signoff_runtime.txt; \
 	( signoff run signoff/agg_tile.toml --record --out build/signoff/agg_tile -j $(SIGNOFF_TILE_JOBS) \
 	      > build/signoff_agg_tile.log 2>&1; echo $$? > build/signoff_agg_tile.rc ) & \
 	tile=$$!; \
-	$(MAKE) LEVEL=agg_cluster finish; flow=$$?; \
+	$(MAKE) LEVEL=agg_cluster THREADS=$(FLOW_THREADS) finish; flow=$$?; \
 	wait $$tile; \
 	cat build/signoff_agg_tile.log; \
 	echo "tile sign-off done $$(( $$(date +%s) - start )) s" >> build/signoff_runtime.txt; \
