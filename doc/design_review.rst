@@ -450,12 +450,16 @@ the checks of the reference and cycle models.
        synthesis merged every copy of the reset pipeline's second flop into
        one, whose tree reaches every unit. The tiles' ``spl_ready`` sat
        behind seven buffer levels of it and missed setup by 36 ps with every
-       cell already SLVT (run r27).
+       cell already SLVT (run r27). The one flop left for the units'
+       registers and clock gate enables still led the cluster's worst setup
+       paths at SS (-10.1 ps in run r31, +5.2 ps into the decoder in run
+       r38), so another layout of the same design could miss.
      - medium
-     - The second flop is copied in the RTL for the handshake gates of the
-       distributor, the collector and each spill controller, and synthesis
-       keeps the 11 flops apart. The copies load the same first flop, so no
-       output changes in any cycle (specification, sections 6 and 13).
+     - The second flop is copied in the RTL for the registers and clock
+       gates of each unit, and for the handshake gates of the distributor,
+       the collector and each spill controller; synthesis keeps the 21
+       flops apart. The copies load the same first flop, so no output
+       changes in any cycle (specification, sections 6 and 13).
      - ``core_reset``, ``both_resets``, run r29
    * - C15
      - The cluster's clock trunk ran unrepeated wires of 178 um from the port

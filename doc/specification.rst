@@ -549,13 +549,16 @@ cluster's own pipeline. Each level then registers its reset in its own
 two-flop pipeline, so the top level and all eight tiles assert their
 pipelined reset on the same edge and release it on the same edge. Every valid
 and ready output is ANDed with the inverted pipelined reset. At the top level
-the pipeline's second flop has copies, loaded from the same first flop, for
-the handshake outputs of the distributor, the collector and each spill
+the pipeline's second flop is copied, each copy loaded from the same first
+flop: one for the registers and clock gates of each unit (``decoder_reset``,
+``distributor_reset``, ``collector_reset``, ``g_spill[t].spill_reset``) and one
+for the handshake outputs of the distributor, the collector and each spill
 controller (``distributor_port_reset``, ``collector_port_reset``,
-``g_spill[t].port_reset``). From the single flop, whose tree reaches every
-unit, the gates of ``spl_ready`` sat behind seven buffer levels and missed
-setup by 36 ps after routing (run r27). The copies hold the same value in
-every cycle, and synthesis keeps them apart (``synth(keep_registers)``). Every clock gate is forced open while its
+``g_spill[t].port_reset``). No copy's buffer tree then spans the cluster. A
+single flop for every unit would be timed to its farthest loads through the
+deepest tree of the cluster, and a clock gate's enable has less than a cycle,
+since the gate's clock pin comes earlier than its flops'. The copies hold the same value in every cycle, and synthesis keeps them
+apart (``synth(keep_registers)``). Every clock gate is forced open while its
 reset is asserted, so a flop behind a closed gate is cleared on the edge after
 the pipelined reset asserts. Data flops guarded by a valid bit have no reset,
 and every valid, state and counter flop has one, as have the spill
@@ -1094,7 +1097,7 @@ in the sign-off runs on it, and CI runs the coverage check from the freeze on.
 A later RTL change needs a reason from a report, a review case or a failing
 test, given in its commit. The setup misses of run r17 inside the tile (the
 refill stage's valid flags to the leaf heads, 19 logic levels) are such a
-reason if no ECO closes them. Five RTL changes since the freeze are such
+reason if no ECO closes them. Six RTL changes since the freeze are such
 changes. Commit efa90f5 registers each reset once in the cluster (review cases
 C1 and C2, run r21). A later commit names the spill controller's ranking
 block (``rank_tree``), which changes no logic: synthesis had named each
@@ -1111,7 +1114,11 @@ beat, so a batch that waits behind a FLUSH starts one cycle later. The fifth
 ranks the read-ahead on the whole 16-bit key and clears the last-key registers
 in reset (section 4.4). Ranked on the upper byte alone, two runs that share it
 held every tile's last pass near 0.6 records a cycle, and a key register read
-before its first load left the outputs unknown in four-state simulation.
+before its first load left the outputs unknown in four-state simulation. The
+sixth copies the core reset's second flop for each unit's registers and clock
+gates (section 6), which again changes no cycle of any output: the one flop
+left for them began the cluster's worst setup path at SS in runs r31
+(-10.1 ps) to r38 (+5.2 ps, into the decoder).
 
 Four mutants of the sign-off's draw survive the benches, and none shows at a
 port. The draw follows the RTL, so the cluster's numbers move with each RTL

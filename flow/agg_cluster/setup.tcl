@@ -25,7 +25,7 @@ set design(macro_lib)  [dict create \
 # The tile is hardened on its own, so only its ports are read here.
 set synth(blackbox)    {agg_tile}
 set synth(macro_lib)   [list $ram_dir/lib/NLDM/fakeram_256x128.lib]
-set synth(keep_registers) {{reset *port_reset} 11}          ;# core reset and its port copies
+set synth(keep_registers) {{decoder_reset distributor_reset collector_reset *spill_reset *port_reset} 21} ;# core reset copies
 
 # ----------------------------------------------------------------------
 # Floorplan

@@ -49,20 +49,26 @@ module agg_cluster (
 
     // Core reset pipeline
     //
-    // The units gate their handshake outputs with the reset, and from the
-    // one register that fans out to every unit those gates sat behind
-    // seven buffer levels (run r27). The last stage is therefore copied
-    // for the handshake gates of the distributor, the collector and each
-    // spill controller. The copies load the same first stage and hold the
-    // same value every cycle, and synthesis keeps them apart.
+    // The pipeline's second flop has one copy for each unit's registers
+    // and clock gates (the decoder, the distributor, the collector and
+    // each spill controller) and one for the handshake gates of the
+    // distributor, the collector and each spill controller. No copy's
+    // tree then reaches across the cluster: a single flop for every unit
+    // reached the decoder's registers and clock gate enables last. The
+    // copies load the same first flop and hold the same value every
+    // cycle, and synthesis keeps them apart.
     logic reset_stage;
-    logic reset;
+    logic decoder_reset;
+    logic distributor_reset;
+    logic collector_reset;
     logic distributor_port_reset;
     logic collector_port_reset;
 
     always_ff @(posedge core_clk) begin
         reset_stage            <= ~core_rst_n_q;
-        reset                  <= reset_stage;
+        decoder_reset          <= reset_stage;
+        distributor_reset      <= reset_stage;
+        collector_reset        <= reset_stage;
         distributor_port_reset <= reset_stage;
         collector_port_reset   <= reset_stage;
     end
@@ -99,7 +105,7 @@ module agg_cluster (
         .LEAVES (LEAVES)
     ) u_decoder (
         .clk           (core_clk),
-        .reset         (reset),
+        .reset         (decoder_reset),
         .scan_en       (scan_en),
         .head_valid    (head_valid),
         .head_type     (head_type),
@@ -121,7 +127,7 @@ module agg_cluster (
 
     agg_edge_distributor u_distributor (
         .clk           (core_clk),
-        .reset         (reset),
+        .reset         (distributor_reset),
         .port_reset    (distributor_port_reset),
         .scan_en       (scan_en),
         .edge_valid    (edge_valid),
@@ -434,17 +440,19 @@ module agg_cluster (
     );
 
     for (genvar t = 0; t < 8; t++) begin : g_spill
+        logic spill_reset;
         logic port_reset;
 
         always_ff @(posedge core_clk) begin
-            port_reset <= reset_stage;
+            spill_reset <= reset_stage;
+            port_reset  <= reset_stage;
         end
 
         agg_spill_controller #(
             .LEAVES (LEAVES)
         ) u_spill (
             .clk         (core_clk),
-            .reset       (reset),
+            .reset       (spill_reset),
             .port_reset  (port_reset),
             .scan_en     (scan_en),
             .width       (width),
@@ -470,7 +478,7 @@ module agg_cluster (
 
     agg_result_collector u_collector (
         .clk         (core_clk),
-        .reset       (reset),
+        .reset       (collector_reset),
         .port_reset  (collector_port_reset),
         .scan_en     (scan_en),
         .dual        (dual),
