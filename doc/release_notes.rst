@@ -24,7 +24,16 @@ Step                                Run       Verdict
 ``signoff run --release``, cluster  not run   the open ``tool:`` row fails it
 ``make activity``                   r38       passed, over the peak window
 ``make handoff``                    r37, r38  views read back; manifest rerun
+``make signoff``, tile              r39       SIGNOFF PASS, 27 checks passed
+``make signoff``, cluster           r39       SIGNOFF FAIL, 28 checks passed
 =================================== ========= ===================================
+
+Run r39 (commit 03fa950, run record runs/r39-reset-copies.rst) is the first
+on the RTL with a reset copy for each unit and with the flow at 13 threads.
+Its cluster meets setup and hold at sign-off but fails the slew item on two
+scan enable pins of distributor clock gates (335.9 ps against 320 ps), and
+the project's flat timing check fails (setup -13.2 ps at SS, hold -0.8 ps at
+FF); the tile is unchanged from r37.
 
 Run r38 laid the cluster out again from its floorplan on the tile of run r37,
 which no change since has touched. Power and IR drop are taken over the peak

@@ -11,9 +11,9 @@ records on a 256-bit writeback port. The design is hardened at two levels:
 `agg_tile`, placed eight times, and the top level `agg_cluster`, which holds the
 tiles, eight `fakeram_256x128` macros and the shared logic.
 
-![Routed cluster: tiles in two columns, SRAMs and shared logic in the spine](runs/pictures/agg_cluster_finish_r38.png)
+![Routed cluster: tiles in two columns, SRAMs and shared logic in the spine](runs/pictures/agg_cluster_finish_r39.png)
 
-The picture is the routed cluster of run r38 (450 x 360 um), cells and macros
+The picture is the routed cluster of run r39 (450 x 360 um), cells and macros
 without wiring, drawn by flow/lib/picture.tcl and reduced by
 flow/lib/shrink_png.py. The distributor fills the spine between the SRAM
 columns of row 0, and each spill controller sits between its tile and its
@@ -21,21 +21,27 @@ SRAM.
 
 ## Status
 
-The tile is **signed off**. The cluster's sign-off is **SIGNOFF OPEN** on one
-`tool:` row and is therefore not signed off. The run of record is run r38,
-`make signoff` at 13 threads with the flow of commit ef8a82f (run record
-runs/r38-cluster-grid.rst). The cluster was laid out again from its
-floorplan on r37's tile, which no change since has touched. The RTL is frozen
-at commit f9b85ad with five changes since: each reset is registered once in
-the cluster (commit efa90f5), the spill controller's ranking block is named so
-that synthesis keeps its key registers' names (commit 43e474e, no logic
-change), the core reset's second flop is copied for the units' handshake
-gates (commit b40e024, no change of any output in any cycle), the collector
-registers the end beat's transfer (commit 5b315cf; review case T1), and the
-spill controller ranks its read-ahead on the whole 16-bit key and clears the
-last-key registers in reset (commit aab7ddb; review cases C30 and C31;
-specification sections 4.4, 6 and 13). The tile is 113.40 x 88.02 um and the
-cluster 450 x 360 um.
+The tile is **signed off**. The cluster's sign-off is **SIGNOFF FAIL** and
+it is not signed off. The latest run is run r39, `make signoff` at commit
+03fa950 from an empty build folder (run record runs/r39-reset-copies.rst);
+the flow now always runs at 13 threads. In r39 the cluster meets setup
+(+5.7 ps at SS) and hold (+3.5 ps at FF), but fails sign-off's slew item on
+two clock gates' scan enable pins (335.9 ps against 320 ps, one net), and
+the project's flat timing check fails (setup -13.2 ps at SS into
+`u_collector.g_skid[1].u_skid.u_main_gate.u_icg_copy8`, hold -0.8 ps at FF
+into tile 0); both are listed misses. Run r38 (commit ef8a82f, the RTL
+before the reset copies) was SIGNOFF OPEN on the `tool:` row alone. The RTL
+is frozen at commit f9b85ad with six changes since: each reset is registered
+once in the cluster (commit efa90f5), the spill controller's ranking block is
+named so that synthesis keeps its key registers' names (commit 43e474e, no
+logic change), the core reset's second flop is copied for the units'
+handshake gates (commit b40e024) and for each unit's registers and clock
+gates (commit 03fa950), neither changing any output in any cycle, the
+collector registers the end beat's transfer (commit 5b315cf; review case
+T1), and the spill controller ranks its read-ahead on the whole 16-bit key
+and clears the last-key registers in reset (commit aab7ddb; review cases
+C30 and C31; specification sections 4.4, 6 and 13). The tile is
+113.40 x 88.02 um and the cluster 450 x 360 um.
 
 Power and IR drop are taken over the peak run's steady window
 (`steady_start_ns` to `steady_end_ns`, 96 cycles with all eight tiles
@@ -82,7 +88,8 @@ signoff/pending lists every open sign-off item with its figure.
 
 The targets against the measured results are listed below. Each figure names
 the run that made it (runs/runs.rst): r38 at commit ef8a82f, whose tile is
-r37's (commit d6c19e8).
+r37's (commit d6c19e8). They are r38's, the last run without an unlisted miss; r39's
+figures on the current RTL are in its run record and in Status above.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
