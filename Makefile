@@ -151,11 +151,30 @@ else
 	$(call run,5_vt_swap,env SWAP_FROM=5_route $(OPENROAD) flow/stages/vt_swap.tcl)
 endif
 
+# A level with a slew_buffers.tcl buffers the slew misses that the swaps
+# leave, on the routed database and the ECO's extraction, and finishes
+# from that database.
+BUFFER_SPEF := $(if $(filter 1,$(ECO)),5_eco_1,5_route)
+$(STAMPS)/eco_buffer.hash: $(wildcard flow/$(LEVEL)/slew_buffers.tcl) flow/$(LEVEL)/route.tcl flow/lib/vt_swap.tcl \
+		$(SETUP) $(SDC) $(VIEWS) $(BUILD)/5_eco.odb FORCE
+	$(stamp)
+$(BUILD)/5_eco_buffer.odb: $(STAMPS)/eco_buffer.hash
+	$(call run,5_eco_buffer,env BUFFER_FROM=5_eco BUFFER_SPEF=$(BUFFER_SPEF) $(OPENROAD) flow/$(LEVEL)/slew_buffers.tcl)
+
+# A level with a boundary_swaps.tcl then gives its input paths and the
+# paths into its tiles' pins their margins, by threshold swaps alone.
+$(STAMPS)/eco_boundary.hash: $(wildcard flow/$(LEVEL)/boundary_swaps.tcl) flow/lib/vt_swap.tcl \
+		$(SETUP) $(SDC) $(VIEWS) $(BUILD)/5_eco_buffer.odb FORCE
+	$(stamp)
+$(BUILD)/5_eco_boundary.odb: $(STAMPS)/eco_boundary.hash
+	$(call run,5_eco_boundary,env BOUNDARY_FROM=5_eco_buffer $(OPENROAD) flow/$(LEVEL)/boundary_swaps.tcl)
+
+FINISH_FROM := $(if $(wildcard flow/$(LEVEL)/boundary_swaps.tcl),5_eco_boundary,$(if $(wildcard flow/$(LEVEL)/slew_buffers.tcl),5_eco_buffer,5_eco))
 $(STAMPS)/finish.hash: flow/stages/finish.tcl flow/lib/stream.py $(SETUP) $(SDC) $(VIEWS) $(MACRO_GDS) \
-		$(BUILD)/5_eco.odb FORCE
+		$(BUILD)/$(FINISH_FROM).odb FORCE
 	$(stamp)
 $(BUILD)/6_finish.odb: $(STAMPS)/finish.hash
-	$(call run,6_finish,$(OPENROAD) flow/stages/finish.tcl)
+	$(call run,6_finish,env FINISH_FROM=$(FINISH_FROM) $(OPENROAD) flow/stages/finish.tcl)
 	$(call run,6_gds,$(PYTHON_EXE) flow/lib/stream.py)
 
 $(STAMPS)/abstract.hash: flow/lib/abstract.tcl $(SETUP) $(SDC) $(BUILD)/$(ABSTRACT_FROM).odb \

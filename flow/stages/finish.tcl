@@ -7,7 +7,8 @@ source flow/$::env(LEVEL)/setup.tcl
 source flow/lib/platform.tcl
 source flow/lib/report.tcl
 
-open_stage $flow(build)/5_eco.odb
+# The ECO stage's database, or the slew buffer stage's at a level that has one
+open_stage $flow(build)/[expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "5_eco"}].odb
 
 # ----------------------------------------------------------------------
 # Fill and supplies
