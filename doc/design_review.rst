@@ -12,7 +12,7 @@ Oriel-AGG design review
 The design was reviewed against its requirements before design work, for
 ordinary operation, limits, errors, mode changes and budgets (cases O, R and
 B). Cases L1 to L14 came up in later changes to the architecture, cases C1 to
-C3 in a review of the first routed runs ahead of closure, cases C4 to C33 in
+C3 in a review of the first routed runs ahead of closure, cases C4 to C35 in
 the closure runs, and cases T1 to T6 in a review of the near-square outline
 trial (run r24) against the requirements and this specification, and are kept
 in the same form. Each finding is listed below with its failing case, its
@@ -681,6 +681,28 @@ the checks of the reference and cycle models.
        pairs at an eighth of the bump pitch (specification, section 9).
      - run r38 (1.523% VDD, 1.528% VSS; 2.512% at 1.25 times the power at
        the worst tile instance)
+   * - C34
+     - The ECO round repairs slew before its reroute, and the reroute
+       lengthened a scan enable net from one BUFx16f (SLVT) to eight
+       distributor clock gates, 157 um across: two SE pins read 335.9 ps
+       against 320 ps at sign-off, with no driver left to swap (run r39).
+     - medium
+     - After the swaps, each net with a load over 288 ps gets one buffer
+       midway to its far loads, and only the changed nets are routed again
+       (specification, section 10).
+     - run r40 (12 buffers; no slew pin over at sign-off)
+   * - C35
+     - Flat timing counts the core port budgets from a register 64.3 ps
+       later at SS than the cluster's own mean, since it counts the tiles'
+       registers too, and the tiles' views read hold on their data pins up
+       to 8.2 ps better than flat timing. Flat timing missed setup by
+       13.2 ps from ``wb_ready`` and hold by 0.8 ps into tile 0's ingress,
+       where the cluster's sign-off passed (run r39).
+     - medium
+     - A last stage swaps thresholds alone: input paths under 80 ps of
+       setup slack to SLVT, paths into tile pins under 15 ps of hold slack
+       one threshold slower (specification, section 10).
+     - run r40 (flat +4.2 ps setup at SS, +3.2 ps hold at FF)
    * - T1
      - The edge stream enters the south edge and the writeback leaves the north
        edge (requirement 7), and the specification holds the edge stream and
@@ -847,6 +869,7 @@ run r35                                    C23, C24
 run r36                                    C23, C25 to C29
 run r37                                    C28, C29, C32
 run r38                                    C26, C33
+run r40                                    C34, C35
 bench run forecast, the reset X check      C30, C31
 the pass-through buffer check              C22
 the fabric register step on r31            C16

@@ -1018,6 +1018,25 @@ edges of up to 597 ps at SS, and a 298 ps edge on tile 7's ``core_rst_n`` made t
 first cell inside the tile take 210.7 ps, where flat timing missed setup by
 10.0 ps and the view's check had 166.1 ps to spare (run r34).
 
+Flat timing counts the core budgets from a later point than the cluster's
+flow and sign-off do. With the tiles as views, the mean clock arrival is
+taken over the cluster's own registers; read flat, the tiles' registers
+count too, each behind its tile's tree, and the reference register arrived
+at 606.0 ps at SS against a mean of 541.7 ps for the cluster's own registers
+(run r39). The worst input path, ``wb_ready`` into a skid buffer's clock
+gate copy, read +14.5 ps in the flow and -13.2 ps flat. The views' hold
+checks on the tile pins read up to 8.2 ps more than flat timing
+(``ing_data[77]`` into tile 0 at FF: +7.4 ps against -0.8 ps). The cluster's
+last layout stage therefore gives both boundaries a margin by threshold
+swaps alone, which change no wire: every input path with less than 80 ps
+of setup slack has its data cells at SLVT, and every path into a tile input
+pin with less than 15 ps of hold slack gets cells one threshold slower on
+the cluster's side, none with less than 25 ps of setup slack. The stage
+before it buffers each net that the ECO round's reroute left within 10% of
+the 320 ps slew limit, with one buffer midway between the driver and the
+far loads, and routes only the changed nets again (run r39: a scan enable
+net to eight distributor clock gates read 335.9 ps).
+
 Three loops bound the period. The merge node compares, combines and pops in
 one cycle and is built and placed first. The refill loop spans the tile
 boundary, a channel and the SRAM read in the six cycles of section 3.3. In

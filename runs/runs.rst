@@ -64,6 +64,8 @@ r37    agg_cluster  signoff   d6c19e8 5.1        0.0       15.8 / 4.3  0        
 r38    agg_cluster  signoff   ef8a82f 5.2        0.0       14.9 / 4.5  0        0     11,117.6    71,654
 r39    agg_tile     signoff   03fa950 11.7       0.0       19.9 / 3.2  0        0     5,105.1     32,363
 r39    agg_cluster  signoff   03fa950 5.7        0.0       8.8 / 3.5   0        0     11,114.5    71,437
+r40    agg_tile     signoff   bbe15ae 11.7       0.0       19.9 / 3.2  0        0     5,105.1     32,363
+r40    agg_cluster  signoff   bbe15ae 5.65       0.0       8.8 / 3.5   0        0     11,117.6    71,449
 ====== ============ ========= ======= ========== ========= =========== ======== ===== =========== =========
 
 Run r03 is a synthesis-only count of the top's own logic (tiles as black boxes,
@@ -131,6 +133,9 @@ with power and IR over the peak window; its figures are sign-off's.
 Run r39 is ``make signoff`` of both levels from an empty build folder at
 commit 03fa950, the flow at 13 threads, on a tile built by the same recipe
 just before, which came out as r37's; its figures are sign-off's.
+Run r40 is ``make signoff`` at commit bbe15ae on r39's build folder, which
+ran the cluster's slew buffer and boundary swap stages on r39's routed
+database and reran no earlier stage; its figures are sign-off's.
 
 2. Records
 ==========
@@ -172,4 +177,5 @@ r36      r36-clean-signoff.rst              upper-net registers delayed alone, l
 r37      r37-clean-signoff.rst              whole-key ranking, scan enable timed, peak-window power kept; tile pins and grid to the tiles open
 r38      r38-cluster-grid.rst               dense M8 and M9 grid and tile pins buffered after the repair kept; cluster open on the tool: row only
 r39      r39-reset-copies.rst               reset copy for each unit and the flow at 13 threads kept; cluster fails on one scan enable net's slew
+r40      r40-boundary-swaps.rst             slew buffers and boundary swaps kept; cluster open on the tool: row only, flat timing met
 ======== ================================== ==============================================

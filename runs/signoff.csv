@@ -17,18 +17,18 @@ agg_cluster,bench_single_last_pass_records_per_cycle,0.797
 agg_cluster,bench_steady_end_ns,128.112
 agg_cluster,bench_steady_start_ns,37.488
 agg_cluster,bench_writeback_records_per_cycle,1.684
-agg_cluster,cell_area_um2,11114.5
+agg_cluster,cell_area_um2,11117.6
 agg_cluster,core_area_um2,161224
 agg_cluster,die_area_um2,162000
 agg_cluster,excepted_endpoints,0
 agg_cluster,exceptions,1
 agg_cluster,hold_slack_ns,0.003537
 agg_cluster,period_ns,0.943
-agg_cluster,power_mw,268.769
-agg_cluster,setup_slack_ns,0.005664
+agg_cluster,power_mw,268.782
+agg_cluster,setup_slack_ns,0.00565
 agg_cluster,synth_cells,48879
 agg_cluster,timed_endpoints,55599
-agg_cluster,wire_length_um,1.89498e+06
+agg_cluster,wire_length_um,1.89494e+06
 agg_tile,bench_batch_cycles,1045
 agg_tile,bench_batch_edges_per_cycle,1.96
 agg_tile,bench_cycles,1109
